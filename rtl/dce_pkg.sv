@@ -9,8 +9,13 @@ package dce_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
-  // Depth of each stream's recent-output register (40 to 64, steps of 8)
+  // Depth of each stream's recent-output register (40 to 64, steps of 8).
+  // DCE_RECENT_BYTES lets the short depth runs build the other accepted depths.
+`ifdef DCE_RECENT_BYTES
+  localparam int RECENT_BYTES  = `DCE_RECENT_BYTES;
+`else
   localparam int RECENT_BYTES  = 48;
+`endif
 
   localparam int NUM_STREAMS   = 8;
   localparam int NUM_CHANNELS  = 4;
