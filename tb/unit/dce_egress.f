@@ -1,0 +1,3 @@
+rtl/dce_pkg.sv
+rtl/dce_egress.sv
+tb/unit/dce_egress_tb.sv

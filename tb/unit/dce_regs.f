@@ -1,0 +1,5 @@
+rtl/dce_pkg.sv
+rtl/dce_sync.sv
+rtl/dce_reset_sync.sv
+rtl/dce_regs.sv
+tb/unit/dce_regs_tb.sv
