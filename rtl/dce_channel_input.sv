@@ -24,4 +24,48 @@ module dce_channel_input
   output logic                    idle
 );
 
+  logic [1:0][3:0] filled;
+  logic [1:0][1:0] taken_count;
+  logic [1:0]      partial;
+
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+
+    logic [3:0] arriving;
+
+    always_comb begin
+      for (int q = 0; q < 4; q++) begin
+        arriving[q] = in_valid && (in_stream == 1'(s)) && (in_quarter == 2'(q));
+      end
+    end
+
+    // Quarter data
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      always_ff @(posedge clk) begin
+        if (arriving[q]) begin
+          line_data[s][QUARTER_BITS*q +: QUARTER_BITS] <= in_data;
+        end
+      end
+    end
+
+    // Fill state and lines taken
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        filled[s]      <= 4'h0;
+        taken_count[s] <= 2'd0;
+      end else begin
+        filled[s] <= (line_take[s] ? 4'h0 : filled[s]) | arriving;
+        if (line_take[s]) begin
+          taken_count[s] <= taken_count[s] + 2'd1;
+        end
+      end
+    end
+
+    assign line_valid[s] = &filled[s];
+    assign partial[s]    = |filled[s] && !line_valid[s];
+
+  end
+
+  assign in_taken = {taken_count[1], taken_count[0]};
+  assign idle     = !partial[0] && !partial[1];
+
 endmodule

@@ -47,4 +47,370 @@ module dce_egress_fifo
   output logic                    idle
 );
 
+  function automatic logic [1:0] gray_next(input logic [1:0] gray);
+    return {gray[0], ~gray[1]};
+  endfunction
+
+  // ===========================================================================
+  // Write side (clk_core)
+  // ===========================================================================
+
+  logic                   word_take;
+  logic                   end_take;
+
+  logic [LINE_BITS-1:0]   assembly_data;
+  logic [LINE_BYTES-1:0]  assembly_strb;
+  logic [DEST_BITS-1:0]   assembly_addr;
+  logic                   assembly_stream;
+  logic [2:0]             assembly_slot;
+  logic [16:0]            assembly_remaining;
+  logic                   assembly_used;
+  logic                   assembly_full;
+  logic                   assembly_final;
+
+  logic                   pending_end;
+  logic                   pending_stream;
+  logic [3:0]             pending_error;
+  logic [DEST_BITS-1:0]   pending_dest;
+  logic                   pending_empty;
+
+  logic                   held_valid;
+  logic                   held_ready;
+  logic [LINE_BITS-1:0]   held_data;
+  logic [LINE_BYTES-1:0]  held_strb;
+  logic [DEST_BITS-1:0]   held_addr;
+  logic                   held_stream;
+  logic [M_USER_BITS-1:0] held_user;
+
+  logic [1:0]             write_gray;
+  logic [1:0]             read_gray;
+  logic [1:0]             read_gray_core;
+  logic                   fifo_full;
+  logic                   fifo_write;
+
+  // ---------------------------------------------------------------------------
+  // Word placement
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  word_slot;
+  logic [16:0] word_remaining;
+  logic        word_final;
+  logic        word_completes;
+  logic [7:0]  word_strb;
+
+  assign word_take      = out_valid && out_ready;
+  assign end_take       = end_valid;
+  assign word_slot      = out_first ? 3'd0 : assembly_slot;
+  assign word_remaining = (out_first ? out_decomp_len : assembly_remaining) - 17'(out_bytes);
+  assign word_final     = (word_remaining == 17'd0) || (out_bytes != 4'd8);
+  assign word_completes = word_final || (word_slot == 3'd7);
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      word_strb[b] = 4'(b) < out_bytes;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line moves into the held register
+  // ---------------------------------------------------------------------------
+
+  // A full line that does not hold the chunk's last byte is never marked, so
+  // an errored end at a line boundary below D writes the empty line after it.
+  logic                   held_free;
+  logic                   held_waiting;
+  logic                   assembly_move;
+  logic                   move_marked;
+  logic                   load_empty;
+  logic                   mark_held;
+  logic                   end_resolve;
+  logic [M_USER_BITS-1:0] end_mark;
+  logic [31:0]            chunk_crc;
+
+  assign held_free    = !held_valid || fifo_write;
+  assign held_waiting = held_valid && !held_ready;
+
+  always_comb begin
+    assembly_move = 1'b0;
+    move_marked   = 1'b0;
+    load_empty    = 1'b0;
+    mark_held     = 1'b0;
+    end_resolve   = 1'b0;
+    if (pending_end) begin
+      if (held_waiting) begin
+        mark_held   = 1'b1;
+        end_resolve = 1'b1;
+      end else if (assembly_used) begin
+        assembly_move = held_free;
+        move_marked   = !assembly_full || assembly_final;
+        end_resolve   = held_free && move_marked;
+      end else begin
+        load_empty  = held_free;
+        end_resolve = held_free;
+      end
+    end else begin
+      assembly_move = assembly_full && held_free;
+    end
+  end
+
+  assign chunk_crc = pending_empty ? 32'h0 : crc;
+  assign end_mark  = {pending_error != ERR_NONE, 1'b1, chunk_crc};
+  assign out_ready = !(assembly_full && !assembly_move) && !(pending_end && !end_resolve);
+
+  // ---------------------------------------------------------------------------
+  // Assembly register
+  // ---------------------------------------------------------------------------
+
+  logic new_line;
+
+  assign new_line = assembly_move || !assembly_used;
+
+  for (genvar k = 0; k < 8; k++) begin : g_slot
+    always_ff @(posedge clk_core) begin
+      if (word_take && (word_slot == 3'(k))) begin
+        assembly_data[64*k +: 64] <= out_data;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        assembly_strb[8*k +: 8] <= 8'h00;
+      end else if (word_take && (word_slot == 3'(k))) begin
+        assembly_strb[8*k +: 8] <= word_strb;
+      end else if (new_line) begin
+        assembly_strb[8*k +: 8] <= 8'h00;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      assembly_used  <= 1'b0;
+      assembly_full  <= 1'b0;
+      assembly_final <= 1'b0;
+    end else if (word_take) begin
+      assembly_used  <= 1'b1;
+      assembly_full  <= word_completes;
+      assembly_final <= word_final;
+    end else if (assembly_move) begin
+      assembly_used  <= 1'b0;
+      assembly_full  <= 1'b0;
+      assembly_final <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (word_take) begin
+      assembly_slot      <= word_slot + 3'd1;
+      assembly_remaining <= word_remaining;
+    end
+    if (word_take && out_first) begin
+      assembly_addr   <= out_dest;
+      assembly_stream <= out_stream;
+    end else if (assembly_move) begin
+      assembly_addr   <= assembly_addr + DEST_BITS'(1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chunk end
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      pending_end <= 1'b0;
+    end else if (end_take) begin
+      pending_end <= 1'b1;
+    end else if (end_resolve) begin
+      pending_end <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (end_take) begin
+      pending_stream <= end_stream;
+      pending_error  <= end_error;
+      pending_dest   <= end_dest;
+      pending_empty  <= end_empty;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= end_resolve;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (end_resolve) begin
+      done_stream <= pending_stream;
+      done_error  <= pending_error;
+      done_crc    <= chunk_crc;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held line
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      held_valid <= 1'b0;
+      held_ready <= 1'b0;
+    end else if (assembly_move) begin
+      held_valid <= 1'b1;
+      held_ready <= move_marked || !assembly_final;
+    end else if (load_empty || mark_held) begin
+      held_valid <= 1'b1;
+      held_ready <= 1'b1;
+    end else if (fifo_write) begin
+      held_valid <= 1'b0;
+      held_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (assembly_move) begin
+      held_data   <= assembly_data;
+      held_strb   <= assembly_strb;
+      held_addr   <= assembly_addr;
+      held_stream <= assembly_stream;
+      held_user   <= move_marked ? end_mark : '0;
+    end else if (load_empty) begin
+      held_strb   <= '0;
+      held_addr   <= pending_dest;
+      held_stream <= pending_stream;
+      held_user   <= end_mark;
+    end else if (mark_held) begin
+      held_user   <= end_mark;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Storage and write pointer
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][LINE_BITS-1:0]   entry_data;
+  logic [1:0][LINE_BYTES-1:0]  entry_strb;
+  logic [1:0][DEST_BITS-1:0]   entry_addr;
+  logic [1:0][M_USER_BITS-1:0] entry_user;
+  logic [1:0]                  entry_stream;
+  logic                        write_index;
+
+  assign fifo_full   = (write_gray == ~read_gray_core);
+  assign fifo_write  = held_ready && !fifo_full;
+  assign write_index = write_gray[1] ^ write_gray[0];
+
+  always_ff @(posedge clk_core) begin
+    if (fifo_write) begin
+      entry_data[write_index]   <= held_data;
+      entry_strb[write_index]   <= held_strb;
+      entry_addr[write_index]   <= held_addr;
+      entry_user[write_index]   <= held_user;
+      entry_stream[write_index] <= held_stream;
+    end
+  end
+
+  // The pointer register feeds the synchronisers directly, with no logic
+  // between, so a sample sees either the old or the new entry count.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      write_gray <= 2'b00;
+    end else if (fifo_write) begin
+      write_gray <= gray_next(write_gray);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_read_sync
+    dce_sync u_sync (
+      .clk      (clk_core),
+      .rst_n    (rst_core_n),
+      .async_in (read_gray[b]),
+      .sync_out (read_gray_core[b])
+    );
+  end
+
+  assign idle = !assembly_used && !held_valid && !pending_end && (write_gray == read_gray_core);
+
+  // ===========================================================================
+  // Read side (clk_pcie)
+  // ===========================================================================
+
+  logic [1:0] write_gray_pcie;
+  logic       read_index;
+
+  for (genvar b = 0; b < 2; b++) begin : g_write_sync
+    dce_sync u_sync (
+      .clk      (clk_pcie),
+      .rst_n    (rst_pcie_n),
+      .async_in (write_gray[b]),
+      .sync_out (write_gray_pcie[b])
+    );
+  end
+
+  always_ff @(posedge clk_pcie) begin
+    if (!rst_pcie_n) begin
+      read_gray <= 2'b00;
+    end else if (eg_valid && eg_ready) begin
+      read_gray <= gray_next(read_gray);
+    end
+  end
+
+  // Output multiplexer
+  assign read_index = read_gray[1] ^ read_gray[0];
+  assign eg_valid   = (read_gray != write_gray_pcie);
+  assign eg_data    = entry_data[read_index];
+  assign eg_strb    = entry_strb[read_index];
+  assign eg_addr    = entry_addr[read_index];
+  assign eg_user    = entry_user[read_index];
+  assign eg_stream  = entry_stream[read_index];
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+  // Each pointer moves by at most one Gray step per cycle of its own clock.
+  write_gray_step : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    !$past(rst_core_n) || (write_gray == $past(write_gray)) || (write_gray == gray_next($past(write_gray)))
+  );
+
+  read_gray_step : assert property (
+    @(posedge clk_pcie) disable iff (!rst_pcie_n)
+    !$past(rst_pcie_n) || (read_gray == $past(read_gray)) || (read_gray == gray_next($past(read_gray)))
+  );
+
+  // A chunk's end is taken with or after its last word and before the next
+  // chunk's first word, and end_empty says whether it had a word.
+  logic chunk_open;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      chunk_open <= 1'b0;
+    end else if (end_take) begin
+      chunk_open <= 1'b0;
+    end else if (word_take) begin
+      chunk_open <= 1'b1;
+    end
+  end
+
+  first_word_after_end : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    !(word_take && out_first) || !chunk_open
+  );
+
+  // An end is taken in any cycle, so one must never come while an earlier
+  // end still waits for the held register.
+  end_not_lost : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    !(end_valid && pending_end && !end_resolve)
+  );
+
+  empty_end_agrees : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    !end_take || (end_empty == !(chunk_open || word_take))
+  );
+
 endmodule
