@@ -68,6 +68,10 @@ no port behind it accepts a transfer:
   ended by a reset. During fab_rst_n, ahb_hreadyout is high and no transfer is
   taken.
 
+After core_rst_n alone, egress still writes the lines that it had already
+taken from the channels (two at most), and the responses of writes in flight
+are still counted, because the GPU side of the link is not reset.
+
 An AXI write burst whose address was accepted before core_rst_n asserted is
 aborted. Its remaining beats are taken after the reset ends, none is written,
 and its response is SLVERR. A pcie_rst_n returns the slave to idle and forgets
@@ -286,7 +290,8 @@ CRC-32C in bits 31:0. The CRC is the standard CRC-32C (reflected polynomial
 0x82F63B78, initial value and final XOR 0xFFFFFFFF) over the bytes that the
 chunk wrote. For other writes bits 31:0 are 0.
 
-Writes of one stream leave in order. Writes of different streams may
+Bytes whose strobe is 0 carry undefined data. Writes of one stream leave in
+order. Writes of different streams may
 interleave in any order; the two streams of one channel never interleave
 within a chunk.
 
@@ -324,7 +329,15 @@ holds the chunk's output bytes not yet written, if there are any. The line
 holding the chunk's last output byte is held back until the body has been
 consumed to exactly C bytes, so that an error found there still marks it. If no
 output is left to write, the mark goes on one extra write with all strobes off,
-at the chunk's destination. The channel then discards the rest of the body up to
+at the chunk's destination. For N bytes written of D, the rule is as follows.
+
+* N = D: the chunk's last line carries the mark.
+* N < D and N not a multiple of 64: the partial last line carries the mark.
+* N < D and N a multiple of 64 (0 included): every line leaves unmarked, then
+  one marked write with all strobes off follows at the destination.
+
+The CRC on a marked write covers the N bytes written (0 when N is 0), and
+STREAM_CRC takes the same value. The channel then discards the rest of the body up to
 C bytes, resets the stream's history and parses the next chunk from the line
 after the chunk's last line. Each format error increments STREAM_COUNT.ERRORS
 and sets STREAM_STATUS.ERROR.
@@ -341,6 +354,19 @@ that its body defines before the point of the error, and no byte after it:
 
 A chunk stopped by a header error counts in STREAM_COUNT.CHUNKS and
 STREAM_COUNT.ERRORS and leaves STREAM_CRC unchanged.
+
+The following cases are settled as listed.
+
+* A header with several faults reports the first of magic, C, D and
+  destination, in that order.
+* The match nibble of the last token is ignored.
+* A bad offset (code 8 or 9) is found before the match's extension bytes are
+  read, so these bytes cannot give code 10.
+* A byte that lies both beyond C and beyond D gives code 10.
+* A stream's history is kept across a header error and its restart, unless the
+  chunk at the resume line sets flag bit 0.
+* RESUME_LINE is taken modulo 1,024 from the stopped line, so a value behind it
+  releases nearly a whole ring of lines.
 
 8. Registers
 ============
@@ -440,8 +466,8 @@ in_stream      1     in   clk_core  0 for stream 2n, 1 for stream 2n+1
 in_quarter     2     in   clk_core  quarter index (bytes 16q to 16q+15)
 in_data        128   in   clk_core  quarter data
 in_taken       4     out  clk_core  lines taken, 2 bits per stream, modulo 4
-ch_idle        1     out  clk_core  nothing in flight (section 3.1 of the
-                                    specification)
+ch_idle        1     out  clk_core  nothing in flight, registered
+                                    (specification, section 3.3)
 hs_req         1     in   clk_fab   request toggle
 hs_write       1     in   clk_fab   1 for a write (held with hs_req)
 hs_stream      1     in   clk_fab   stream within the channel (held)

@@ -1,0 +1,166 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of the plan and what covers each
+.. ============================================================================
+
+=======================================
+IZOLA-DCE read engine: design review
+=======================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by engineers who had no part in it,
+from the requirements and the plan alone. Each finding below was shown with a
+failing case. A second round of cases on the plan followed (R15 to R19). The
+table gives each finding's case, its severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``), unit benches by their file under tb/unit, and layout runs by
+their record under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two single-port banks per stream cannot carry history traffic: 8
+       literals and an 8-byte match at offset 1001, repeated, fall to 5.3 bytes
+       a cycle.
+     - high
+     - Both windows interleaved by word over all four macros, up to two writes
+       a cycle into unread macros, write-behind queue.
+     - test=workload (history-heavy, back-to-back matches, figure 32.0);
+       tb/unit/dce_copy_engine_tb.sv (queue bound, stall count)
+   * - R2
+     - The history bound was counted from the wrong event: at depth 40 a match
+       at offset 41 reads a word written one cycle too late.
+     - high
+     - Every output word readable from history at most 5 cycles after it is
+       produced, at every accepted depth.
+     - test=linked (offsets RECENT_BYTES+1 to +8); depth runs at 40 and 64;
+       specification, section 2.4 (cycle table)
+   * - R3
+     - One recent-output register shared by a channel's two streams: a linked
+       chunk of stream 1 reads stream 0's bytes; a chunk ending inside a word
+       loses its tail.
+     - high
+     - One register per stream; partial words wait in their stream's register.
+     - test=linked (alternating linked chunks, offsets 1 to 64, every end
+       position)
+   * - R4
+     - Credit before ingress freed the slot gives SLVERR on a credited write;
+       a relative frontier over-releases.
+     - medium
+     - Absolute Gray pointers; a freed pointer back to clk_core; credit only
+       from it.
+     - window message model; test=window (writes in the first cycle credit
+       allows)
+   * - R5
+     - A reset of one domain cleared one end of each crossing, so stale lines
+       were sent again or released.
+     - high
+     - Every reset synchronised into the other domains; both ends of every
+       crossing reset by either; ports held; windows restart at line 0.
+     - test=reset_core, test=reset_pcie, test=reset_fab, test=reset_all; both
+       window models (resets at any step)
+   * - R6
+     - A Gray frontier that jumps from 4 to 8 can be sampled as 11.
+     - high
+     - Every crossing pointer steps at most one line a cycle.
+     - window message model; one-step assertions in the RTL; test=window
+       (hole filled behind landed lines)
+   * - R7
+     - A bad header's untrusted length and destination were used.
+     - high
+     - Header errors stop the stream with a status and no write, until a
+       restart.
+     - test=errors (each header error and the restart after it)
+   * - R8
+     - Errors at the end of the compressed bytes were missed or came after the
+       last line had left.
+     - medium
+     - Every read bounded by the compressed length; the last output line held
+       until the body is consumed; a zero-strobe write carries a late mark.
+     - test=linked and test=errors (overrun in the last token, in an offset
+       byte, last compressed line landing late)
+   * - R9
+     - Regional gates opened only for dispatch quarters, so a channel could
+       leave reset unknown or miss a restart.
+     - medium
+     - Gate request also for handshakes, resets and the cycles after them, and
+       scan_en; idle includes no handshake in flight.
+     - four-state simulation from power-up; test=gates (restart while the gate
+       is closed)
+   * - R10
+     - M7 runs north and south, so neither trunk nor bus can run east on it.
+     - high
+     - clk_core on M6 with legs on M5, no clock on M7; dispatch and egress at
+       the centre; a 55 um bus band on M4 and M6 free of macros.
+     - floorplan check script; top global-route overflow; trunk report
+   * - R11
+     - The insertion budget met 600 ps with no margin.
+     - medium
+     - At most 270 ps to the partition ports, 300 ps inside.
+     - insertion script and trunk report at both corners
+   * - R12
+     - Skew allowances added to 105 ps against 100 ps.
+     - medium
+     - 70 ps inside a partition, gates within 25 ps, a window for the top's
+       leaves.
+     - skew script on flat timing
+   * - R13
+     - Hold buffers at the reorder macros' inputs could outgrow the top's cell
+       estimate.
+     - medium
+     - Write masks tied high, macros facing their drivers, macro clock pins on
+       the register tree.
+     - top cell count by class after the first routed hold repair
+   * - R14
+     - The 2-line egress FIFO's round trip leaves about 1 ns of 16 ns.
+     - medium
+     - No extra register stage on either pointer path; the cycle sum in the
+       specification.
+     - test=workload (throughput and no idle egress cycle in the window);
+       tb/unit/dce_egress_fifo_tb.sv
+   * - R15
+     - A cap on the write-behind queue does not bound a write's age: at depth
+       48, word 1000 waits behind reads of macro 0 and a match at offset 56
+       reads the word from 4 KiB earlier.
+     - high
+     - Each queued write has a deadline and takes its macro ahead of reads
+       before it is missed.
+     - tb/unit/dce_copy_engine_tb.sv (directed pattern); test=linked
+   * - R16
+     - A word that joins two history matches can need one single-port macro
+       twice (matches from bytes 6400 and 5608 at output byte 8000).
+     - medium
+     - The engine stalls for the conflict rather than output a wrong byte;
+       the stall condition and its cost are in the specification.
+     - tb/unit/dce_copy_engine_tb.sv (directed pattern, stall count);
+       test=linked; test=workload (figure)
+   * - R17
+     - A pcie or fab reset does not reach a channel whose clock gate is closed
+       halfway through a chunk.
+     - high
+     - Both of a channel's gates are held open during any of the three resets
+       and for the cycles after it.
+     - test=gates (pcie and fab reset with the channel idle mid-chunk)
+   * - R18
+     - A restart after a header error has no defined window position, and a
+       window restart would jump a Gray pointer.
+     - medium
+     - The restart names a resume line; lines before it are released and
+       freed one at a time, unparsed, so no pointer jumps.
+     - test=errors (restart at the resume line)
+   * - R19
+     - An AXI burst open during a core reset puts old beats into the new
+       window, or loses its response.
+     - medium
+     - The burst state survives a core reset; the burst is marked aborted,
+       its remaining beats are taken and dropped, and its response is SLVERR.
+     - test=reset_core (burst open across the reset)

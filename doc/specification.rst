@@ -1,0 +1,433 @@
+.. ============================================================================
+.. specification.rst
+.. Specification of the read engine: function, clocking, floorplan
+.. ============================================================================
+
+=======================================
+IZOLA-DCE read engine: specification
+=======================================
+
+1. Design
+=========
+
+The read engine is the compressed peer-to-peer read path of a storage-to-GPU
+decompression ASIC in ASAP7. SSDs post compressed chunks into its window in any
+offset order. The engine puts each stream's lines back in order, decompresses
+them in four channel partitions at 8 bytes per core cycle each (32 GB/s for
+the engine at 1.0 GHz), and writes the output straight into GPU memory, one
+64-byte line per clk_pcie cycle. The chip holds four such engines, one per x16
+port.
+
+The ports, registers and every behaviour seen at them are specified in
+"IZOLA-DCE read engine: interface". This document gives the structure, the
+timing of each unit, the clocking, the floorplan and the budgets that follow
+from them.
+
+1.1 Levels
+----------
+
+The engine is built at two levels, as listed below.
+
+============== ============ =========================== =======================
+Level          Module       Instances                   Planned size
+============== ============ =========================== =======================
+top            dce_top      1                           15,000 cells, 16 macros
+partition      dce_channel  u_channel0 to u_channel3    26,000 cells, 4 macros
+============== ============ =========================== =======================
+
+The partition is hardened once and placed four times in the same orientation
+(R0), so that its clock and port timing is the same in every placement. Its RTL
+stays in the top's design and is instantiated without parameter overrides. The
+sizing parameter RECENT_BYTES is therefore a constant of the package dce_pkg.
+
+1.2 Data flow
+-------------
+
+Data moves through the engine as follows.
+
+1. Ingress (clk_pcie) takes 512-bit AXI4 writes and stores each line in the
+   reorder buffer by stream and line number.
+2. Dispatch (clk_core) releases each stream's lines in order, 16 bytes a cycle
+   to the channel that owns the stream, and returns window credit.
+3. A channel parses the chunk, builds 8 output bytes a cycle from literals,
+   its recent-output register or its history, computes CRC-32C and writes
+   64-byte lines into its egress FIFO.
+4. Egress (clk_pcie) takes lines round-robin from the four FIFOs and writes
+   them on the AXI4 master.
+
+The register block (AHB-Lite, clk_fab) holds configuration and status and
+reaches the channels through synchronised handshakes.
+
+1.3 Units
+---------
+
+The units are listed below with their level and clock.
+
+================= ================= ========= ==================================
+Unit              Module            Level     Clock
+================= ================= ========= ==================================
+ingress           dce_ingress       top       clk_pcie
+reorder buffer    dce_rob           top       clk_pcie write, clk_core read
+dispatch          dce_dispatch      top       clk_core
+egress            dce_egress        top       clk_pcie
+register block    dce_regs          top       clk_fab
+clock control     dce_clock_ctrl    top       all
+input buffer      dce_channel_input channel   clk_core
+sequence parser   dce_parser        channel   clk_core
+copy engine       dce_copy_engine   channel   clk_core
+history           dce_history       channel   clk_core
+CRC               dce_crc32c        channel   clk_core
+egress FIFO       dce_egress_fifo   channel   clk_core write, clk_pcie read
+================= ================= ========= ==================================
+
+SRAMs, clock gates, clock multiplexers and synchronisers stand behind the
+wrappers dce_sram_256x64, dce_rf_128x64, dce_icg, dce_clock_mux, dce_sync and
+dce_reset_sync.
+
+2. Microarchitecture
+====================
+
+2.1 Window protocol
+-------------------
+
+The reorder buffer holds 16 KiB, as 256 slots of 64 bytes, 32 for each of the
+eight streams. It is built from two groups of eight 128x64 two-clock macros.
+Slot l of stream s lies in group l[0] at address {s, l[4:1]}, and macro m of a
+group holds bytes 8m to 8m+7 of the line. Writes are whole lines, so the
+macros' write masks are tied high.
+
+Ingress keeps a landed bit for each slot. Three Gray-coded pointers per
+stream, each an absolute line count modulo 1,024, cross between the clocks.
+Each steps at most one line a cycle of its own clock, so that a synchroniser
+can only return its old or its new value.
+
+================ ===================== ========================================
+Pointer          Direction             Steps
+================ ===================== ========================================
+frontier         clk_pcie to clk_core  while the slot at the frontier has landed
+release          clk_core to clk_pcie  once for each line that dispatch has read
+freed            clk_pcie to clk_core  once ingress has cleared a released slot
+================ ===================== ========================================
+
+Credit leaves only from the freed pointer, so a write that the credit allows
+always finds its slot free. Ingress judges a line against its own freed
+pointer, which is never ahead of the one that dispatch has seen.
+
+Dispatch reads 16 bytes a cycle for each channel straight from a macro pair.
+Channel n reads quarter (t + n) mod 4 of its line in cycle t, so no two
+channels read one macro in the same cycle, and the read side carries one line
+a cycle at most, the four channels' full input rate.
+
+2.2 Channel
+-----------
+
+The parser decodes at most one sequence a cycle into a command queue and a
+literal queue. The copy engine builds one 8-byte output word a cycle, and each
+byte selects its own source: a literal, a byte of the stream's recent-output
+register, or a history byte. One word can therefore end one sequence and start
+the next without a bubble. Matches with offsets under 8 take every byte from
+the register in one cycle. The byte selects are computed a cycle ahead,
+because they are the channel's longest paths.
+
+Each stream has its own recent-output register of RECENT_BYTES bytes, so a
+stream switch at a chunk boundary costs no cycle. Output words are aligned to
+the chunk, because the chunk's destination is line aligned, while history
+words are aligned to the stream's byte position, which continues across linked
+chunks. A partial history word at a chunk's end waits in its stream's register
+until the stream's next chunk completes it, because the macro has no write
+mask.
+
+2.3 History
+-----------
+
+Both streams' 4 KiB windows are interleaved across the four single-port
+256x64 macros by 8-byte word. Word w of stream s lies in macro w[1:0] at
+address {s, w[8:2]}. A read of 8 bytes spans two words in two macros, and a
+write takes one word, so an output word that continues one match needs at most
+three of the four macros.
+
+2.4 History bound
+-----------------
+
+Every output word must be readable from history at most 5 cycles after it is
+produced, which is its residence time in the recent-output register at the
+smallest accepted depth of 40 bytes. A match just beyond RECENT_BYTES then
+never reads a stale word. Each queued write carries a deadline and takes its
+macro ahead of reads before the deadline passes.
+
+2.5 CRC and egress FIFO
+-----------------------
+
+CRC-32C runs over 8 bytes a cycle, with a byte count on the last word. Output
+words fill a 64-byte assembly register, which is written into the 2-line
+egress FIFO. The FIFO's storage and write pointer are on clk_core, and its read
+pointer and output multiplexer are on clk_pcie inside the partition. Each
+channel fills a line every 8 ns, so an entry must come back free within 16 ns.
+
+2.6 Sizing
+----------
+
+The partition is planned at 26,000 cells with 4 history macros and the top at
+15,000 cells with 16 reorder macros, 119,000 cells in all. RECENT_BYTES (40 to
+64 in steps of 8) moves the size most and is set at the first synthesis to the
+value that comes nearest the planned count. Throughput does not depend on it.
+
+2.7 Egress FIFO round trip
+--------------------------
+
+Each channel fills a line every 8 ns, so an entry of the 2-line FIFO must come
+back free within 16 ns. The round trip is summed below, from the clk_core edge
+that writes the entry (time 0).
+
+=============================================== ============ ==========
+Step                                            Time (ns)    Latest (ns)
+=============================================== ============ ==========
+write of storage and pointer                    .            0
+synchroniser into clk_pcie (two stages)         up to 4.0    4.0
+round-robin wait, up to three clk_pcie cycles   6.0          10.0
+read cycle, read pointer steps at its end       2.0          12.0
+synchroniser into clk_core (two stages)         up to 2.0    14.0
+full flag falls, next write into the entry      1.0          15.0
+=============================================== ============ ==========
+
+This leaves 1 ns of the 16 ns. There is no logic or extra stage between a
+pointer register and its synchroniser, nor between the second stage and the
+full and empty compares. A first stage that samples a changing bit late costs
+one more cycle of its clock, which is one or two stall cycles of the writer
+for each such event. The unit bench measured 14.0 ns at most and no writer
+wait at full rate.
+
+3. Clocks, modes and resets
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. Hold uncertainty is 10 ps on every clock.
+
+========= ======= ========================= ============ =======================
+Clock     Period  Source                    Setup uncer. Reaches
+========= ======= ========================= ============ =======================
+clk_core  1.0 ns  west pin                  30 ps        top, channels, reorder
+                                                         read side
+clk_pcie  2.0 ns  south pin, asynchronous   60 ps        ingress, reorder write
+                                                         side, egress, FIFO
+                                                         read sides
+clk_fab   4.0 ns  west pin, asynchronous    120 ps       register block
+scan_clk  10 ns   west pin, shift mode only 300 ps       every scan flop
+========= ======= ========================= ============ =======================
+
+The modes are func and shift. In shift, scan_mode selects scan_clk at the root
+of each clock through a clock multiplexer, and scan_en holds every clock gate
+open. Capture is not timed.
+
+3.2 Trunk and gates
+-------------------
+
+The clk_core trunk leaves the west pin on M6 with a non-default rule, runs east
+to the centre of the top's strip and fans out, balanced, on M6 and M5 to five
+regional gates: one at each channel's clk_core port and one for the reorder
+read side. M7 carries the chip's buses on every third track, so no clock runs
+on M7. The clk_pcie trunk runs from the south pin to four regional gates, one
+at each channel's clk_pcie port. A regional gate is an ICG wrapper placed at
+the trunk tap beside its partition's clock pin.
+
+The insertion budget follows from the 600 ps target, read at the SS corner with
+the 5% late derate, as shown below.
+
+================================== ========= ==================================
+Segment                            Budget    Note
+================================== ========= ==================================
+pin to regional gate clock pin     225 ps    gates of one clock within 25 ps
+pin to partition clock port        270 ps    gate and its output net
+partition clock port to any sink   300 ps    equal in all four placements
+total, with 5% late derate         599 ps    (270 + 300) x 1.05
+================================== ========= ==================================
+
+Inside a partition the skew target is 70 ps, so that with the 25 ps spread of
+the gates the channels' flops lie within 95 ps of one another, against the
+specification's 100 ps across the hierarchy. The top's own leaf trees are
+placed inside the window that keeps them within 100 ps of every partition
+flop.
+
+3.3 Gate enables
+----------------
+
+A regional gate's enable would be launched by a leaf flop (up to about 600 ps
+after the pin) and captured at a gate about 250 ps down the trunk, so it loses
+up to 350 ps. Each enable therefore comes straight from a dedicated register
+placed beside its gate, with no logic after it, which leaves about 500 ps for
+the wire. No gate enable has a multicycle exception.
+
+A channel's clk_core gate is open while dispatch has a line for it, while a
+register handshake for the channel is in flight, while any of the three resets
+is in effect and for the cycles after it, and while scan_en is high. Dispatch
+requests it at least two cycles before the first quarter and sends only once
+the gate reports open. The channel's clk_pcie gate follows the same request,
+synchronised into clk_pcie, and closes after the FIFO's read side has drained.
+
+3.4 Resets
+----------
+
+There is one active-low reset for each clock domain (core_rst_n, pcie_rst_n,
+fab_rst_n), each asserted asynchronously and released through a synchroniser.
+Flops behind it are reset synchronously, because ASAP7's scan flops have no
+asynchronous reset. Each domain's reset is also synchronised into the other
+domains, and both ends of every crossing are reset when either end's domain
+is reset. The synchronised resets are listed below.
+
+================ ========= ========================== ===========================
+Signal           Domain    Asserted by                Resets
+================ ========= ========================== ===========================
+rst_core_n       clk_core  core_rst_n or pcie_rst_n   dispatch, channels
+rst_core_hs_n    clk_core  any of the three           channel handshake ends
+rst_pcie_n       clk_pcie  core_rst_n or pcie_rst_n   window, FIFO read sides,
+                                                      egress arbitration,
+                                                      BRESP_ERR
+rst_pcie_link_n  clk_pcie  pcie_rst_n                 AXI slave burst state,
+                                                      egress link state (skid,
+                                                      outstanding count,
+                                                      valids, bready)
+rst_fab_n        clk_fab   fab_rst_n                  register block
+rst_fab_hs_n     clk_fab   any of the three           handshake fab ends
+================ ========= ========================== ===========================
+
+3.5 Minimum reset length
+------------------------
+
+Let t0 be the time at which a reset pin falls and L the time for which it
+stays low. Every synchronised reset falls at t0, because the synchronisers
+clear asynchronously. A flop on an ungated root is reset by the second edge of
+its clock after t0, and a flop behind a regional gate by the third, because
+the gate's enable register is first set by the reset and the gate then passes
+an edge. After the pin rises, a domain first sees the reset released at the
+third edge of its clock, no earlier than t0 + L + 2 periods. The cases that
+bind are listed below.
+
+======================================= ==================== ==================
+Case                                    Need                 Binds at
+======================================= ==================== ==================
+handshake: fab end (hs_req) cleared     L + 2 ns > 8 ns      L > 6 ns (7 ns
+before the core samplers run again                           with clock-to-Q)
+egress FIFO read pointer                two clk_pcie edges   L > 4 ns
+window pointers                         two clk_core edges   L > 2 ns
+closed gate passes one edge in reset    two periods          4 ns (clk_pcie)
+======================================= ==================== ==================
+
+The specification's minimum of 32 ns (8 cycles of clk_fab) therefore covers
+every clock, pipeline, gate and handshake with about 25 ns to spare. Each
+domain leaves reset within 3 cycles of its own clock, or 4 where the release
+meets a setup edge.
+
+3.6 Gate timing
+---------------
+
+Every gate has its own enable register, clocked by the ungated root of its
+clock, with no logic between the register and the gate. A gate passes edge
+k + 1 exactly when its enable register holds 1 after edge k. The gate-on
+signal that dispatch reads is the enable delayed by one cycle, so a 1 means
+that the gate passed this cycle's edge. If dispatch raises its request at edge
+a, the enable is 1 at a + 1, the first gated edge is a + 2, and gate-on is 1
+from a + 2. If dispatch drops the request at edge d, the last gated edge is
+d + 1, so a quarter launched at d is still captured. The enables are listed
+below.
+
+================== ==============================================================
+Gate               Enable (any of)
+================== ==============================================================
+channel clk_core   dispatch request; handshake in flight (hs_req synchronised
+                   into clk_core differs from hs_ack); any of the three resets
+                   and 8 cycles after it
+channel clk_pcie   dispatch request synchronised into clk_pcie; the FIFO read
+                   side holds a line, and 4 cycles after both are low; the window
+                   reset and 8 cycles after it
+reorder read side  dispatch request; any reset and 8 cycles after it
+================== ==============================================================
+
+scan_en drives the test pin of all nine gates.
+
+3.7 Register access timing
+--------------------------
+
+The register block's response times are listed below, with the address phase
+sampled at clk_fab edge A.
+
+=========================================== =====================================
+Access                                      Response
+=========================================== =====================================
+ID, STATUS, STREAM_CTRL read, unmapped      OKAY with no wait state
+address, write to a read-only register
+wrong size, or a stream register during a   ERROR, two cycles
+core or pcie reset
+STREAM_STATUS, STREAM_CRC or STREAM_COUNT   request toggle at A + 1, done at the
+read                                        edge that sees the acknowledge
+                                            return (4 to 7 wait states)
+STREAM_CTRL write                           one cycle more than a read
+=========================================== =====================================
+
+4. Floorplan
+============
+
+The die is a rectangle of 1.3:1 with its long side south. The four partitions
+stand in one row along the north edge, each 2:1 with its long side north and
+south, 12 um or less apart. Their ports are on their south edges and face the
+top's strip, which runs the full width along the south edge.
+
+4.1 Macros
+----------
+
+The macro sizes are taken from their LEF views, as listed below.
+
+=================== ============== ========== ====== ===========================
+Macro               Size (um)      Area (um2) Count  Placement
+=================== ============== ========== ====== ===========================
+fakeram_256x64      16.72 x 42.00  702.2      4      partition east and west
+                                                     edges, pins to the copy
+                                                     engine
+fakeregfile_128x64  8.36 x 33.60   280.9      16     top strip, two groups east
+                                                     of ingress
+=================== ============== ========== ====== ===========================
+
+The macros' pins all lie on one edge on M4 and need about 50 ps of hold at
+every corner. Each macro faces its pins to the logic that drives it, with room
+in the pin channel for its hold buffers.
+
+4.2 Pins
+--------
+
+The pin sides of the top are listed below.
+
+=============== ================================================================
+Side            Ports
+=============== ================================================================
+south, west     s_axi_*
+south, centre   clk_pcie, pcie_rst_n
+south, east     m_axi_*
+west            clk_core, core_rst_n, credit_*, ahb_*, clk_fab, fab_rst_n, scan_*
+=============== ================================================================
+
+South pins use M3 and M5, and west pins M4 and M6, with clk_core on M6. The
+partition's ports use M3 and M5 on its south edge, because M5 alone has too few
+tracks for its ports.
+
+4.3 Routing and reservation
+---------------------------
+
+The top routes M1 to M7 and the partitions M1 to M6. M8 and M9 carry power
+only. Every third M7 track over the whole outline is reserved for the chip's
+PCIe-to-GPU buses and is blocked by the floorplan script. Dispatch and egress
+sit at the centre of the strip, under the gap between channels 1 and 2, so that
+the bus from each side carries two channels at most (1,024 bits of the
+2,048-bit channel-to-egress bus, plus 256 bits of dispatch data). Those buses
+run east and west on M4 and M6 in a band at least 55 um deep along the
+partitions' south ends, which the reorder macros keep out of.
+
+4.4 Power
+---------
+
+The partition's grid uses M1 and M2 rails with M5 and M6 straps, and its
+supply pins are on M6. The top has the same rails and straps where its cells
+sit and an M8 and M9 mesh over the whole die, joined to the partitions' M6
+pins. The 3% static drop per rail is shared as 2% at the top and 1% in the
+partition. The assumed macro powers are 1.5 mW for each history macro and
+1.0 mW for each reorder macro.
