@@ -1,0 +1,33 @@
+# ==============================================================================
+# tools.mk
+# Tool commands and options of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTH        ?= gatesyn
+PNR          ?= laypnr
+SIM          ?= poppy
+EQUIV        ?= eqcheck
+OPENROAD     ?= openroad
+
+# Pinned so that every run of a stage gives the same result.
+FLOW_THREADS := 6
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+
+# Synthesis reads its settings from the environment (tools/synth.tcl).
+SYNTH_RUN     = $(SYNTH) tools/synth.tcl
+SYNTH_SDC_DIR = /opt/signoff
+
+# The router takes OpenROAD's Tcl; each stage is one session.
+PNR_RUN       = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Simulation of a file list: $(SIM_RUN) -f LIST --top TB --seed N
+SIM_RUN       = $(SIM) sim
+
+EQUIV_RUN     = $(EQUIV) --config
