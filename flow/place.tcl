@@ -1,0 +1,46 @@
+# ==============================================================================
+# place.tcl
+# Global placement, scan stitching and legal placement
+# ==============================================================================
+
+source flow/load_views.tcl
+
+read_db $results/floorplan.odb
+read_sdc $level_sdc_func
+source $rc_file
+set_dont_use $dont_use
+
+# The kit's clock wire value is for a thin layer, and the trunk and legs run
+# on M5 and M6.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -virtual_cts -density $place_density
+
+# Chains go in by location once the flops have their places.
+source flow/scan_chains.tcl
+stitch_scan_chains $scan_chain_count 1
+
+# ------------------------------------------------------------------------------
+# Repair and legal placement
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source flow/report_timing.tcl
+report_stage place
+
+write_db  $results/placed.odb
+write_def $results/placed.def
+write_verilog $results/placed.v
