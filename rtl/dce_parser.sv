@@ -45,4 +45,730 @@ module dce_parser
   output logic                    idle
 );
 
+  // ---------------------------------------------------------------------------
+  // Sizes, command kinds and states
+  // ---------------------------------------------------------------------------
+
+  localparam int          CMD_DEPTH  = 8;
+  localparam int          LIT_DEPTH  = 64;
+  localparam int          VIEW_BYTES = 17;
+  localparam int          ENTRY_BITS = 79;
+  localparam logic [16:0] LEN_MAX    = 17'h1FFFF;
+
+  localparam logic [1:0]  KIND_START = 2'd0;
+  localparam logic [1:0]  KIND_SEQ   = 2'd1;
+  localparam logic [1:0]  KIND_END   = 2'd2;
+
+  typedef enum logic [3:0] {
+    ST_HEAD,
+    ST_TOKEN,
+    ST_LIT,
+    ST_LEXT,
+    ST_LSUM,
+    ST_MEXT,
+    ST_MSUM,
+    ST_END,
+    ST_DISCARD
+  } state_t;
+
+  function automatic logic [16:0] saturate(input logic [17:0] value);
+    return value[17] ? LEN_MAX : value[16:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  state_t                   state;
+  logic                     stream;
+  logic [LINE_BITS-1:0]     cur_line;
+  logic [5:0]               pos;
+  logic [16:0]              remaining;
+  logic [16:0]              lit_left;
+  logic [3:0]               match_nibble;
+  logic [15:0]              match_offset;
+  logic [3:0]               end_code;
+
+  logic [16:0]              ext_total;
+  logic                     ext_pending;
+  logic [4:0]               ext_count;
+  logic [7:0]               ext_byte;
+
+  logic [1:0][PTR_BITS-1:0] line_count;
+  logic [1:0][PTR_BITS-1:0] resume_line;
+  logic [1:0]               skipping;
+  logic [1:0]               stopped_q;
+  logic [1:0]               busy_q;
+
+  logic                     stage_cmd_valid;
+  logic [ENTRY_BITS-1:0]    stage_cmd_entry;
+  logic [4:0]               stage_lit_count;
+  logic [16*8-1:0]          stage_lit_data;
+  logic                     offset_error;
+
+  // ---------------------------------------------------------------------------
+  // Queue room
+  // ---------------------------------------------------------------------------
+
+  // Room counts the entry and bytes held in the write stage, so a step
+  // decided now always finds its space two cycles later.
+  logic [3:0] cmd_queue_count;
+  logic [6:0] lit_queue_count;
+  logic [3:0] cmd_used;
+  logic [6:0] lit_used;
+  logic [6:0] lit_space;
+  logic       cmd_room;
+
+  assign cmd_used  = cmd_queue_count + 4'(stage_cmd_valid);
+  assign lit_used  = lit_queue_count + 7'(stage_lit_count);
+  assign lit_space = 7'(LIT_DEPTH) - lit_used;
+  assign cmd_room  = cmd_used < 4'(CMD_DEPTH);
+
+  // ---------------------------------------------------------------------------
+  // Chunk start
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]           line_ready;
+  logic                 line_select;
+  logic [LINE_BITS-1:0] next_line;
+  logic [1:0]           head_ready;
+  logic                 head_any;
+  logic                 head_pick;
+  logic [3:0]           head_code;
+  logic                 head_hist;
+  logic [16:0]          head_comp_len;
+  logic [16:0]          head_decomp_len;
+  logic [DEST_BITS-1:0] head_dest;
+
+  // line_take leaves a register to keep it off the step logic. The line was
+  // copied one cycle before the pulse, so its stream's line_valid is ignored
+  // while the pulse is out.
+  assign line_ready = line_valid & ~line_take;
+
+  assign head_ready = line_ready & ~stopped_q & ~skipping;
+  assign head_any   = head_ready != 2'b00;
+  assign head_pick  = head_ready == 2'b11 ? !stream : head_ready[1];
+
+  dce_parser_header u_header (
+    .line       (next_line),
+    .error_code (head_code),
+    .hist_reset (head_hist),
+    .comp_len   (head_comp_len),
+    .decomp_len (head_decomp_len),
+    .dest       (head_dest)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Byte window
+  // ---------------------------------------------------------------------------
+
+  logic                         next_ready;
+  logic [2*LINE_BYTES-1:0][7:0] window;
+  logic [VIEW_BYTES-1:0][7:0]   view;
+  logic [7:0]                   token;
+  logic [6:0]                   line_rest;
+  logic                         end_in_line;
+  logic                         window_open;
+  logic [4:0]                   window_limit;
+
+  // One select of the buffer's lines serves the window, the header check
+  // and the line load, because a header is only read in ST_HEAD
+  assign line_select = state == ST_HEAD ? head_pick : stream;
+  assign next_line   = line_data[line_select];
+  assign next_ready  = line_ready[stream];
+  assign window      = {next_line, cur_line};
+  assign token       = view[0];
+
+  // Log shifter, one stage per bit of pos, widest shift first
+  logic [VIEW_BYTES+31:0][7:0] shift_32;
+  logic [VIEW_BYTES+15:0][7:0] shift_16;
+  logic [VIEW_BYTES+7:0][7:0]  shift_8;
+  logic [VIEW_BYTES+3:0][7:0]  shift_4;
+  logic [VIEW_BYTES+1:0][7:0]  shift_2;
+
+  always_comb begin
+    for (int i = 0; i < VIEW_BYTES + 32; i++) begin
+      shift_32[i] = pos[5] ? window[i+32] : window[i];
+    end
+    for (int i = 0; i < VIEW_BYTES + 16; i++) begin
+      shift_16[i] = pos[4] ? shift_32[i+16] : shift_32[i];
+    end
+    for (int i = 0; i < VIEW_BYTES + 8; i++) begin
+      shift_8[i] = pos[3] ? shift_16[i+8] : shift_16[i];
+    end
+    for (int i = 0; i < VIEW_BYTES + 4; i++) begin
+      shift_4[i] = pos[2] ? shift_8[i+4] : shift_8[i];
+    end
+    for (int i = 0; i < VIEW_BYTES + 2; i++) begin
+      shift_2[i] = pos[1] ? shift_4[i+2] : shift_4[i];
+    end
+    for (int i = 0; i < VIEW_BYTES; i++) begin
+      view[i] = pos[0] ? shift_2[i+1] : shift_2[i];
+    end
+  end
+
+  assign line_rest   = 7'd64 - 7'(pos);
+  assign end_in_line = remaining <= 17'(line_rest);
+  assign window_open = next_ready || end_in_line;
+
+  // Without the next line a step stops one byte short of the line end, so
+  // that it never has to take a line that has not arrived.
+  always_comb begin
+    if (window_open || line_rest > 7'd16) begin
+      window_limit = 5'd16;
+    end else begin
+      window_limit = 5'(line_rest - 7'd1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence step
+  // ---------------------------------------------------------------------------
+
+  // A sequence step consumes the token (in ST_TOKEN), the literals, the
+  // offset and, unless the body ends, nothing more. It is taken when its
+  // literal count is at most 13 after a token or 14 in ST_LIT.
+  logic        is_token;
+  logic [4:0]  seq_lits;
+  logic        seq_short;
+  logic [3:0]  seq_nibble;
+  logic [4:0]  seq_lead;
+  logic [4:0]  seq_bytes;
+  logic        seq_ending;
+  logic [4:0]  seq_avail;
+  logic [6:0]  seq_sum;
+  logic        seq_window_ok;
+  logic        seq_space_ok;
+  logic        seq_has_offset;
+  logic        seq_match;
+  logic [4:0]  seq_push_lits;
+  logic [3:0]  seq_end_code;
+  logic [15:0] pair_bad;
+  logic        offset_bad;
+  logic [15:0] offset_value;
+
+  assign is_token   = state == ST_TOKEN;
+  assign seq_lits   = is_token ? {1'b0, token[7:4]} : lit_left[4:0];
+  assign seq_short  = is_token ? token[7:4] <= 4'd13 : lit_left <= 17'd14;
+  assign seq_nibble = is_token ? token[3:0] : match_nibble;
+  assign seq_lead   = 5'(is_token) + seq_lits;
+  assign seq_bytes  = seq_lead + 5'd2;
+  assign seq_ending = remaining <= 17'(seq_bytes);
+  assign seq_avail  = remaining[4:0] - 5'(is_token);
+  assign seq_sum    = 7'(pos) + 7'(seq_bytes);
+
+  // remaining - seq_bytes with the literal count, which comes late, only in
+  // the low five bits
+  logic [16:0] seq_base;
+  logic [11:0] seq_base_high_less;
+  logic [5:0]  seq_rest_low;
+  logic [16:0] seq_rest;
+
+  assign seq_base           = remaining - 17'd2 - 17'(is_token);
+  assign seq_base_high_less = seq_base[16:5] - 12'd1;
+  assign seq_rest_low       = {1'b0, seq_base[4:0]} - {1'b0, seq_lits};
+  assign seq_rest           = {seq_rest_low[5] ? seq_base_high_less : seq_base[16:5], seq_rest_low[4:0]};
+
+  assign seq_window_ok = seq_ending ? window_open : (!seq_sum[6] || next_ready);
+  assign seq_space_ok  = cmd_room && lit_space >= 7'(seq_lits);
+
+  // Body end inside the step
+  always_comb begin
+    seq_has_offset = 1'b1;
+    seq_push_lits  = seq_lits;
+    seq_end_code   = ERR_NONE;
+    if (seq_ending) begin
+      if (seq_avail < seq_lits) begin
+        seq_has_offset = 1'b0;
+        seq_push_lits  = seq_avail;
+        seq_end_code   = ERR_OVERRUN;
+      end else if (seq_avail == seq_lits) begin
+        seq_has_offset = 1'b0;
+        seq_end_code   = ERR_NONE;
+      end else if (seq_avail == seq_lits + 5'd1) begin
+        seq_has_offset = 1'b0;
+        seq_end_code   = ERR_OVERRUN;
+      end else if (seq_nibble == 4'd15) begin
+        seq_end_code   = ERR_OVERRUN;
+      end else begin
+        seq_end_code   = ERR_LAST_MATCH;
+      end
+    end
+  end
+
+  assign seq_match = seq_has_offset && seq_nibble != 4'd15;
+
+  // Offset range of every byte pair, selected by the literal count
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      pair_bad[k] = {view[k+1], view[k]} == 16'd0 || {view[k+1], view[k]} > 16'(MAX_OFFSET);
+    end
+  end
+
+  assign offset_bad   = pair_bad[seq_lead[3:0]];
+  assign offset_value = {view[seq_lead+5'd1], view[seq_lead]};
+
+  // ---------------------------------------------------------------------------
+  // Token-only, literal split and extension steps
+  // ---------------------------------------------------------------------------
+
+  logic       token_take;
+  logic       token_window_ok;
+  logic [4:0] split_bytes;
+  logic       split_ending;
+  logic [6:0] split_sum;
+  logic       split_take;
+  logic [4:0] ext_limit;
+  logic       ext_found;
+  logic [4:0] ext_consumed;
+  logic [4:0] ext_run;
+  logic [7:0] ext_last;
+  logic [6:0] ext_sum;
+  logic       ext_take;
+  logic [12:0] ext_increment;
+  logic [16:0] ext_final;
+
+  assign token_take      = pos == 6'd63 && remaining != 17'd1;
+  assign token_window_ok = !token_take || next_ready;
+
+  always_comb begin
+    split_bytes = lit_left < 17'd16 ? lit_left[4:0] : 5'd16;
+    if (remaining < 17'(split_bytes)) begin
+      split_bytes = remaining[4:0];
+    end
+    if (window_limit < split_bytes) begin
+      split_bytes = window_limit;
+    end
+    if (lit_space < 7'(split_bytes)) begin
+      split_bytes = lit_space[4:0];
+    end
+  end
+
+  assign split_ending = remaining == 17'(split_bytes);
+  assign split_sum    = 7'(pos) + 7'(split_bytes);
+  assign split_take   = split_sum > 7'd64 || (split_sum == 7'd64 && !split_ending);
+
+  assign ext_limit = remaining < 17'(window_limit) ? remaining[4:0] : window_limit;
+
+  dce_parser_extension u_extension (
+    .bytes     (view[15:0]),
+    .limit     (ext_limit),
+    .found     (ext_found),
+    .consumed  (ext_consumed),
+    .run_count (ext_run),
+    .last_byte (ext_last)
+  );
+
+  assign ext_sum  = 7'(pos) + 7'(ext_consumed);
+  assign ext_take = ext_sum > 7'd64 || (ext_sum == 7'd64 && remaining != 17'(ext_consumed));
+
+  // 255 * count + byte, added one cycle after the scan. The sum starts at
+  // the nibble's 15 or 19, so the last add gives the length itself.
+  assign ext_increment = {ext_count, ext_byte} - 13'(ext_count);
+  assign ext_final     = saturate(18'(ext_total) + 18'(ext_pending ? ext_increment : 13'd0));
+
+  // ---------------------------------------------------------------------------
+  // Step control
+  // ---------------------------------------------------------------------------
+
+  state_t          state_next;
+  logic [5:0]      pos_next;
+  logic [16:0]     remaining_next;
+  logic [16:0]     lit_left_next;
+  logic [3:0]      match_nibble_next;
+  logic [15:0]     match_offset_next;
+  logic [3:0]      end_code_next;
+  logic            take_cur;
+  logic            cmd_push;
+  logic [1:0]      push_kind;
+  logic [75:0]     push_payload;
+  logic [4:0]      lit_push;
+  logic            lit_after_token;
+  logic            ext_step;
+  logic            ext_clear;
+  logic [16:0]     ext_base;
+  logic            offset_check;
+  logic            head_start;
+  logic            head_fail;
+  logic            chunk_close;
+
+  always_comb begin
+    state_next        = state;
+    pos_next          = pos;
+    remaining_next    = remaining;
+    lit_left_next     = lit_left;
+    match_nibble_next = match_nibble;
+    match_offset_next = match_offset;
+    end_code_next     = end_code;
+    take_cur          = 1'b0;
+    cmd_push          = 1'b0;
+    push_kind         = KIND_SEQ;
+    push_payload      = '0;
+    lit_push          = 5'd0;
+    lit_after_token   = 1'b0;
+    ext_step          = 1'b0;
+    ext_clear         = 1'b0;
+    ext_base          = 17'd19;
+    offset_check      = 1'b0;
+    head_start        = 1'b0;
+    head_fail         = 1'b0;
+    chunk_close       = 1'b0;
+
+    // The previous step read an offset out of range. Its sequence leaves
+    // the write stage without the match, and the step decided since then
+    // is dropped.
+    if (offset_error) begin
+      state_next    = ST_END;
+      end_code_next = ERR_OFFSET_RANGE;
+    end else begin
+      case (state)
+
+        // Header on the line at the head of the chosen stream
+        ST_HEAD: begin
+          if (head_any && head_code != ERR_NONE) begin
+            head_fail = 1'b1;
+          end else if (head_any && cmd_room) begin
+            head_start     = 1'b1;
+            cmd_push       = 1'b1;
+            push_kind      = KIND_START;
+            push_payload   = {head_hist, head_decomp_len, head_dest};
+            pos_next       = 6'(HEADER_BYTES);
+            remaining_next = head_comp_len;
+            state_next     = ST_TOKEN;
+          end
+        end
+
+        // Whole sequence, token only, or a split literal run
+        ST_TOKEN,
+        ST_LIT: begin
+          if (seq_short && seq_window_ok) begin
+            if (seq_space_ok) begin
+              lit_push        = seq_push_lits;
+              lit_after_token = is_token;
+              cmd_push        = seq_push_lits != 5'd0 || seq_match;
+              push_payload    = {29'd0, offset_value[12:0], seq_match ? 17'(seq_nibble) + 17'd4 : 17'd0, 12'd0, seq_push_lits};
+              offset_check    = seq_has_offset;
+              if (seq_ending) begin
+                remaining_next = 17'd0;
+                take_cur       = !end_in_line;
+                state_next     = ST_END;
+                end_code_next  = seq_end_code;
+              end else begin
+                remaining_next = seq_rest;
+                pos_next       = seq_sum[5:0];
+                take_cur       = seq_sum[6];
+                if (seq_nibble == 4'd15) begin
+                  match_offset_next = offset_value;
+                  ext_clear         = 1'b1;
+                  state_next        = ST_MEXT;
+                end else begin
+                  state_next        = ST_TOKEN;
+                end
+              end
+            end
+          end else if (is_token) begin
+            if (token_window_ok) begin
+              pos_next          = pos + 6'd1;
+              take_cur          = token_take;
+              remaining_next    = remaining - 17'd1;
+              match_nibble_next = token[3:0];
+              lit_left_next     = 17'(token[7:4]);
+              if (token[7:4] == 4'd15) begin
+                ext_clear  = 1'b1;
+                ext_base   = 17'd15;
+                state_next = ST_LEXT;
+              end else begin
+                state_next = ST_LIT;
+              end
+            end
+          end else if (cmd_room && (split_bytes != 5'd0 || remaining == 17'd0)) begin
+            lit_push      = split_bytes;
+            cmd_push      = split_bytes != 5'd0;
+            push_payload  = {59'd0, 12'd0, split_bytes};
+            lit_left_next = lit_left - 17'(split_bytes);
+            take_cur      = split_take;
+            if (split_ending) begin
+              remaining_next = 17'd0;
+              state_next     = ST_END;
+              end_code_next  = remaining == lit_left ? ERR_NONE : ERR_OVERRUN;
+            end else begin
+              remaining_next = remaining - 17'(split_bytes);
+              pos_next       = split_sum[5:0];
+            end
+          end
+        end
+
+        // Length extension bytes
+        ST_LEXT,
+        ST_MEXT: begin
+          ext_step       = 1'b1;
+          remaining_next = remaining - 17'(ext_consumed);
+          pos_next       = ext_sum[5:0];
+          take_cur       = ext_take;
+          if (ext_found) begin
+            state_next = state == ST_LEXT ? ST_LSUM : ST_MSUM;
+          end else if (remaining == 17'(ext_consumed)) begin
+            state_next    = ST_END;
+            end_code_next = ERR_OVERRUN;
+          end
+        end
+
+        ST_LSUM: begin
+          lit_left_next = ext_final;
+          state_next    = ST_LIT;
+        end
+
+        // Match part of a sequence whose literals were already sent
+        ST_MSUM: begin
+          if (cmd_room) begin
+            cmd_push      = 1'b1;
+            push_payload  = {29'd0, match_offset[12:0], ext_final, 17'd0};
+            end_code_next = ERR_LAST_MATCH;
+            state_next    = remaining == 17'd0 ? ST_END : ST_TOKEN;
+          end
+        end
+
+        ST_END: begin
+          if (cmd_room) begin
+            cmd_push     = 1'b1;
+            push_kind    = KIND_END;
+            push_payload = {72'd0, end_code};
+            chunk_close  = 1'b1;
+            state_next   = remaining == 17'd0 ? ST_HEAD : ST_DISCARD;
+          end
+        end
+
+        // Rest of an errored body, a line at a time
+        ST_DISCARD: begin
+          if (end_in_line) begin
+            remaining_next = 17'd0;
+            state_next     = ST_HEAD;
+          end else if (next_ready) begin
+            take_cur       = 1'b1;
+            remaining_next = remaining - 17'(line_rest);
+            pos_next       = 6'd0;
+          end
+        end
+
+        default: begin
+          state_next = ST_HEAD;
+        end
+
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Parse state update
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= ST_HEAD;
+      stream       <= 1'b0;
+      cur_line     <= '0;
+      pos          <= 6'd0;
+      remaining    <= 17'd0;
+      lit_left     <= 17'd0;
+      match_nibble <= 4'd0;
+      match_offset <= 16'd0;
+      end_code     <= ERR_NONE;
+    end else begin
+      state        <= state_next;
+      pos          <= pos_next;
+      remaining    <= remaining_next;
+      lit_left     <= lit_left_next;
+      match_nibble <= match_nibble_next;
+      match_offset <= match_offset_next;
+      end_code     <= end_code_next;
+      if (head_start) begin
+        stream <= head_pick;
+      end
+      if (head_start || take_cur) begin
+        cur_line <= next_line;
+      end
+    end
+  end
+
+  // Extension sum
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ext_total   <= 17'd0;
+      ext_pending <= 1'b0;
+      ext_count   <= 5'd0;
+      ext_byte    <= 8'd0;
+    end else begin
+      if (ext_clear) begin
+        ext_total <= ext_base;
+      end else begin
+        ext_total <= ext_final;
+      end
+      ext_pending <= ext_step;
+      ext_count   <= ext_run;
+      ext_byte    <= ext_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Streams: line counts, stop, restart and busy
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] skip_take;
+  logic [1:0] at_resume;
+  logic [1:0] take_next;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      at_resume[j]  = line_count[j] == resume_line[j];
+      skip_take[j]  = skipping[j] && line_ready[j] && !at_resume[j];
+      take_next[j]  = skip_take[j]
+                   || (head_start && head_pick == 1'(j))
+                   || (take_cur && stream == 1'(j));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_take   <= 2'b00;
+      line_count  <= '0;
+      resume_line <= '0;
+      skipping    <= 2'b00;
+      stopped_q   <= 2'b00;
+      busy_q      <= 2'b00;
+    end else begin
+      line_take <= take_next;
+      for (int j = 0; j < 2; j++) begin
+        if (take_next[j]) begin
+          line_count[j] <= line_count[j] + 1'b1;
+        end
+        if (restart[j] && stopped_q[j]) begin
+          stopped_q[j]   <= 1'b0;
+          skipping[j]    <= 1'b1;
+          resume_line[j] <= restart_line;
+        end else if (skipping[j] && at_resume[j]) begin
+          skipping[j] <= 1'b0;
+        end else if (head_fail && head_pick == 1'(j)) begin
+          stopped_q[j] <= 1'b1;
+        end
+        if (head_start && head_pick == 1'(j)) begin
+          busy_q[j] <= 1'b1;
+        end else if (chunk_close && stream == 1'(j)) begin
+          busy_q[j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_error_valid  <= 1'b0;
+      hdr_error_stream <= 1'b0;
+      hdr_error_code   <= ERR_NONE;
+    end else begin
+      hdr_error_valid  <= head_fail;
+      hdr_error_stream <= head_pick;
+      hdr_error_code   <= head_code;
+    end
+  end
+
+  assign stopped     = stopped_q;
+  assign busy        = busy_q;
+  assign line_number = line_count;
+
+  // ---------------------------------------------------------------------------
+  // Write stage
+  // ---------------------------------------------------------------------------
+
+  logic [VIEW_BYTES-2:0][7:0] lit_bytes;
+  logic                       stage_cmd_push;
+  logic [ENTRY_BITS-1:0]      stage_cmd_final;
+
+  always_comb begin
+    for (int i = 0; i < VIEW_BYTES - 1; i++) begin
+      lit_bytes[i] = lit_after_token ? view[i+1] : view[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_cmd_valid <= 1'b0;
+      stage_cmd_entry <= '0;
+      stage_lit_count <= 5'd0;
+      stage_lit_data  <= '0;
+      offset_error    <= 1'b0;
+    end else begin
+      stage_cmd_valid <= cmd_push;
+      stage_cmd_entry <= {push_payload, head_start ? head_pick : stream, push_kind};
+      stage_lit_count <= lit_push;
+      stage_lit_data  <= lit_bytes;
+      offset_error    <= offset_check && offset_bad;
+    end
+  end
+
+  // A sequence with a bad offset keeps its literals and loses its match
+  always_comb begin
+    stage_cmd_final = stage_cmd_entry;
+    if (offset_error) begin
+      stage_cmd_final[36:20] = 17'd0;
+    end
+  end
+
+  assign stage_cmd_push = stage_cmd_valid && !(offset_error && stage_lit_count == 5'd0);
+
+  // ---------------------------------------------------------------------------
+  // Queues
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [75:0]           head_payload;
+
+  dce_command_queue #(
+    .DEPTH (CMD_DEPTH),
+    .WIDTH (ENTRY_BITS)
+  ) u_command_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (stage_cmd_push),
+    .push_entry (stage_cmd_final),
+    .pop        (cmd_valid && cmd_ready),
+    .head_valid (cmd_valid),
+    .head_entry (head_entry),
+    .count      (cmd_queue_count)
+  );
+
+  dce_literal_queue u_literal_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push_count (stage_lit_count),
+    .push_data  (stage_lit_data),
+    .pop_count  (lit_pop),
+    .head_count (lit_count),
+    .head_data  (lit_data),
+    .count      (lit_queue_count)
+  );
+
+  // Fields of one kind share the payload bits of the others
+  assign head_payload   = head_entry[78:3];
+  assign cmd_kind       = head_entry[1:0];
+  assign cmd_stream     = head_entry[2];
+  assign cmd_dest       = head_payload[57:0];
+  assign cmd_decomp_len = head_payload[74:58];
+  assign cmd_hist_reset = head_payload[75];
+  assign cmd_lit_len    = head_payload[16:0];
+  assign cmd_match_len  = head_payload[33:17];
+  assign cmd_offset     = head_payload[46:34];
+  assign cmd_error      = head_payload[3:0];
+
+  // ---------------------------------------------------------------------------
+  // Idle
+  // ---------------------------------------------------------------------------
+
+  assign idle = state == ST_HEAD
+             && !head_any
+             && (skipping & (line_ready | at_resume)) == 2'b00
+             && line_take == 2'b00
+             && cmd_used == 4'd0
+             && lit_used == 7'd0
+             && !offset_error;
+
 endmodule

@@ -64,6 +64,15 @@ package dce_pkg;
   localparam int          MIN_MATCH      = 4;
 
   // ---------------------------------------------------------------------------
+  // Command queue kinds and length limit
+  // ---------------------------------------------------------------------------
+
+  localparam logic [1:0] KIND_START     = 2'd0;
+  localparam logic [1:0] KIND_SEQ       = 2'd1;
+  localparam logic [1:0] KIND_END       = 2'd2;
+  localparam int         LEN_MAX        = 131071;
+
+  // ---------------------------------------------------------------------------
   // Error codes (STREAM_STATUS.ERROR)
   // ---------------------------------------------------------------------------
 
