@@ -49,15 +49,10 @@ module dce_parser
   // Sizes, command kinds and states
   // ---------------------------------------------------------------------------
 
-  localparam int          CMD_DEPTH  = 8;
-  localparam int          LIT_DEPTH  = 64;
-  localparam int          VIEW_BYTES = 17;
-  localparam int          ENTRY_BITS = 79;
-  localparam logic [16:0] LEN_MAX    = 17'h1FFFF;
-
-  localparam logic [1:0]  KIND_START = 2'd0;
-  localparam logic [1:0]  KIND_SEQ   = 2'd1;
-  localparam logic [1:0]  KIND_END   = 2'd2;
+  localparam int CMD_DEPTH  = 8;
+  localparam int LIT_DEPTH  = 64;
+  localparam int VIEW_BYTES = 17;
+  localparam int ENTRY_BITS = 79;
 
   typedef enum logic [3:0] {
     ST_HEAD,
@@ -72,7 +67,7 @@ module dce_parser
   } state_t;
 
   function automatic logic [16:0] saturate(input logic [17:0] value);
-    return value[17] ? LEN_MAX : value[16:0];
+    return value[17] ? 17'(LEN_MAX) : value[16:0];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -102,6 +97,8 @@ module dce_parser
 
   logic                     stage_cmd_valid;
   logic [ENTRY_BITS-1:0]    stage_cmd_entry;
+  logic                     queue_cmd_valid;
+  logic [ENTRY_BITS-1:0]    queue_cmd_entry;
   logic [4:0]               stage_lit_count;
   logic [16*8-1:0]          stage_lit_data;
   logic                     offset_error;
@@ -110,8 +107,8 @@ module dce_parser
   // Queue room
   // ---------------------------------------------------------------------------
 
-  // Room counts the entry and bytes held in the write stage, so a step
-  // decided now always finds its space two cycles later.
+  // Room counts the entries and bytes held in the write stages, so a step
+  // decided now always finds its space when it arrives.
   logic [3:0] cmd_queue_count;
   logic [6:0] lit_queue_count;
   logic [3:0] cmd_used;
@@ -119,7 +116,7 @@ module dce_parser
   logic [6:0] lit_space;
   logic       cmd_room;
 
-  assign cmd_used  = cmd_queue_count + 4'(stage_cmd_valid);
+  assign cmd_used  = cmd_queue_count + 4'(stage_cmd_valid) + 4'(queue_cmd_valid);
   assign lit_used  = lit_queue_count + 7'(stage_lit_count);
   assign lit_space = 7'(LIT_DEPTH) - lit_used;
   assign cmd_room  = cmd_used < 4'(CMD_DEPTH);
@@ -129,8 +126,7 @@ module dce_parser
   // ---------------------------------------------------------------------------
 
   logic [1:0]           line_ready;
-  logic                 line_select;
-  logic [LINE_BITS-1:0] next_line;
+  logic [LINE_BITS-1:0] head_line;
   logic [1:0]           head_ready;
   logic                 head_any;
   logic                 head_pick;
@@ -149,20 +145,44 @@ module dce_parser
   assign head_any   = head_ready != 2'b00;
   assign head_pick  = head_ready == 2'b11 ? !stream : head_ready[1];
 
-  dce_parser_header u_header (
-    .line       (next_line),
-    .error_code (head_code),
-    .hist_reset (head_hist),
-    .comp_len   (head_comp_len),
-    .decomp_len (head_decomp_len),
-    .dest       (head_dest)
+  // Both lines are checked, and the pick selects the results
+  logic [1:0][3:0]           line_code;
+  logic [1:0]                line_hist;
+  logic [1:0][16:0]          line_comp_len;
+  logic [1:0][16:0]          line_decomp_len;
+  logic [1:0][DEST_BITS-1:0] line_dest;
+
+  dce_parser_header u_header0 (
+    .line       (line_data[0]),
+    .error_code (line_code[0]),
+    .hist_reset (line_hist[0]),
+    .comp_len   (line_comp_len[0]),
+    .decomp_len (line_decomp_len[0]),
+    .dest       (line_dest[0])
   );
+
+  dce_parser_header u_header1 (
+    .line       (line_data[1]),
+    .error_code (line_code[1]),
+    .hist_reset (line_hist[1]),
+    .comp_len   (line_comp_len[1]),
+    .decomp_len (line_decomp_len[1]),
+    .dest       (line_dest[1])
+  );
+
+  assign head_code       = line_code[head_pick];
+  assign head_hist       = line_hist[head_pick];
+  assign head_comp_len   = line_comp_len[head_pick];
+  assign head_decomp_len = line_decomp_len[head_pick];
+  assign head_dest       = line_dest[head_pick];
+  assign head_line       = line_data[head_pick];
 
   // ---------------------------------------------------------------------------
   // Byte window
   // ---------------------------------------------------------------------------
 
   logic                         next_ready;
+  logic [LINE_BITS-1:0]         stream_line;
   logic [2*LINE_BYTES-1:0][7:0] window;
   logic [VIEW_BYTES-1:0][7:0]   view;
   logic [7:0]                   token;
@@ -171,12 +191,9 @@ module dce_parser
   logic                         window_open;
   logic [4:0]                   window_limit;
 
-  // One select of the buffer's lines serves the window, the header check
-  // and the line load, because a header is only read in ST_HEAD
-  assign line_select = state == ST_HEAD ? head_pick : stream;
-  assign next_line   = line_data[line_select];
+  assign stream_line = line_data[stream];
   assign next_ready  = line_ready[stream];
-  assign window      = {next_line, cur_line};
+  assign window      = {stream_line, cur_line};
   assign token       = view[0];
 
   // Log shifter, one stage per bit of pos, widest shift first
@@ -227,18 +244,18 @@ module dce_parser
 
   // A sequence step consumes the token (in ST_TOKEN), the literals, the
   // offset and, unless the body ends, nothing more. It is taken when its
-  // literal count is at most 13 after a token or 14 in ST_LIT.
+  // literal count is at most 14 after a token or 15 in ST_LIT.
   logic        is_token;
   logic [4:0]  seq_lits;
   logic        seq_short;
   logic [3:0]  seq_nibble;
   logic [4:0]  seq_lead;
-  logic [4:0]  seq_bytes;
   logic        seq_ending;
   logic [4:0]  seq_avail;
-  logic [6:0]  seq_sum;
+  logic [5:0]  seq_sum;
   logic        seq_window_ok;
   logic        seq_space_ok;
+  logic        seq_take;
   logic        seq_has_offset;
   logic        seq_match;
   logic [4:0]  seq_push_lits;
@@ -249,16 +266,58 @@ module dce_parser
 
   assign is_token   = state == ST_TOKEN;
   assign seq_lits   = is_token ? {1'b0, token[7:4]} : lit_left[4:0];
-  assign seq_short  = is_token ? token[7:4] <= 4'd13 : lit_left <= 17'd14;
+  assign seq_short  = is_token ? token[7:4] <= 4'd14 : lit_left <= 17'd15;
   assign seq_nibble = is_token ? token[3:0] : match_nibble;
   assign seq_lead   = 5'(is_token) + seq_lits;
-  assign seq_bytes  = seq_lead + 5'd2;
-  assign seq_ending = remaining <= 17'(seq_bytes);
   assign seq_avail  = remaining[4:0] - 5'(is_token);
-  assign seq_sum    = 7'(pos) + 7'(seq_bytes);
 
-  // remaining - seq_bytes with the literal count, which comes late, only in
-  // the low five bits
+  // Position after a step for every literal count, selected like the bounds
+  logic [15:0][5:0] token_pos;
+  logic [15:0][5:0] lit_pos;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      token_pos[k] = pos + 6'(k + 3);
+      lit_pos[k]   = pos + 6'(k + 2);
+    end
+  end
+
+  assign seq_sum = is_token ? token_pos[token[7:4]] : lit_pos[lit_left[3:0]];
+
+  // Body end, window and room for every literal count are found from
+  // registers alone, and the count, which comes late from the token, only
+  // selects among them
+  logic [15:0] token_ends;
+  logic [15:0] token_fits;
+  logic [15:0] token_takes;
+  logic [15:0] lit_ends;
+  logic [15:0] lit_fits;
+  logic [15:0] lit_takes;
+  logic [15:0] lit_room;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      logic token_cross;
+      logic lit_cross;
+      token_cross    = 7'(pos) + 7'(k + 3) >= 7'd64;
+      lit_cross      = 7'(pos) + 7'(k + 2) >= 7'd64;
+      token_ends[k]  = remaining <= 17'(k + 3);
+      lit_ends[k]    = remaining <= 17'(k + 2);
+      token_fits[k]  = token_ends[k] ? window_open : (!token_cross || next_ready);
+      lit_fits[k]    = lit_ends[k] ? window_open : (!lit_cross || next_ready);
+      token_takes[k] = token_ends[k] ? !end_in_line : token_cross;
+      lit_takes[k]   = lit_ends[k] ? !end_in_line : lit_cross;
+      lit_room[k]    = lit_space >= 7'(k);
+    end
+  end
+
+  assign seq_ending    = is_token ? token_ends[token[7:4]] : lit_ends[lit_left[3:0]];
+  assign seq_window_ok = is_token ? token_fits[token[7:4]] : lit_fits[lit_left[3:0]];
+  assign seq_take      = is_token ? token_takes[token[7:4]] : lit_takes[lit_left[3:0]];
+  assign seq_space_ok  = cmd_room && (is_token ? lit_room[token[7:4]] : lit_room[lit_left[3:0]]);
+
+  // Remaining bytes after the step, with the late literal count only in the
+  // low five bits
   logic [16:0] seq_base;
   logic [11:0] seq_base_high_less;
   logic [5:0]  seq_rest_low;
@@ -269,8 +328,6 @@ module dce_parser
   assign seq_rest_low       = {1'b0, seq_base[4:0]} - {1'b0, seq_lits};
   assign seq_rest           = {seq_rest_low[5] ? seq_base_high_less : seq_base[16:5], seq_rest_low[4:0]};
 
-  assign seq_window_ok = seq_ending ? window_open : (!seq_sum[6] || next_ready);
-  assign seq_space_ok  = cmd_room && lit_space >= 7'(seq_lits);
 
   // Body end inside the step
   always_comb begin
@@ -316,14 +373,14 @@ module dce_parser
   logic       token_window_ok;
   logic [4:0] split_bytes;
   logic       split_ending;
-  logic [6:0] split_sum;
+  logic [5:0] split_sum;
   logic       split_take;
   logic [4:0] ext_limit;
   logic       ext_found;
   logic [4:0] ext_consumed;
   logic [4:0] ext_run;
   logic [7:0] ext_last;
-  logic [6:0] ext_sum;
+  logic [5:0] ext_sum;
   logic       ext_take;
   logic [12:0] ext_increment;
   logic [16:0] ext_final;
@@ -331,36 +388,70 @@ module dce_parser
   assign token_take      = pos == 6'd63 && remaining != 17'd1;
   assign token_window_ok = !token_take || next_ready;
 
+  // A run of 15 to 269 literals has one extension byte, which the token step
+  // reads too when the body goes on after it
+  logic single_ok;
+  logic single_take;
+
+  assign single_take = pos >= 6'd62;
+  assign single_ok   = token[7:4] == 4'd15 && view[1] != 8'hFF && remaining > 17'd2 && (!single_take || next_ready);
+
+  // A split waits for room for all of its bytes rather than pushing fewer,
+  // because every extra command costs the copy engine a cycle
+  logic [4:0] split_lits;
+  logic [4:0] split_body;
+  logic [4:0] split_first;
+  logic       split_room;
+
+  assign split_lits  = lit_left < 17'd16 ? lit_left[4:0] : 5'd16;
+  assign split_body  = remaining < 17'd16 ? remaining[4:0] : 5'd16;
+  assign split_first = split_lits < split_body ? split_lits : split_body;
+  assign split_bytes = split_first < window_limit ? split_first : window_limit;
+  assign split_room  = lit_space >= 7'(split_bytes);
+
+  // Line take after a step of c bytes, for every c, from registers alone
+  logic [16:0] take_after;
+
   always_comb begin
-    split_bytes = lit_left < 17'd16 ? lit_left[4:0] : 5'd16;
-    if (remaining < 17'(split_bytes)) begin
-      split_bytes = remaining[4:0];
-    end
-    if (window_limit < split_bytes) begin
-      split_bytes = window_limit;
-    end
-    if (lit_space < 7'(split_bytes)) begin
-      split_bytes = lit_space[4:0];
+    for (int c = 0; c <= 16; c++) begin
+      logic [6:0] step_end;
+      step_end      = 7'(pos) + 7'(c);
+      take_after[c] = step_end > 7'd64 || (step_end == 7'd64 && remaining != 17'(c));
     end
   end
 
   assign split_ending = remaining == 17'(split_bytes);
-  assign split_sum    = 7'(pos) + 7'(split_bytes);
-  assign split_take   = split_sum > 7'd64 || (split_sum == 7'd64 && !split_ending);
+  assign split_sum    = pos + 6'(split_bytes);
+  assign split_take   = take_after[split_bytes];
 
   assign ext_limit = remaining < 17'(window_limit) ? remaining[4:0] : window_limit;
+
+  logic [15:0] ext_first;
 
   dce_parser_extension u_extension (
     .bytes     (view[15:0]),
     .limit     (ext_limit),
     .found     (ext_found),
+    .first     (ext_first),
     .consumed  (ext_consumed),
     .run_count (ext_run),
     .last_byte (ext_last)
   );
 
-  assign ext_sum  = 7'(pos) + 7'(ext_consumed);
-  assign ext_take = ext_sum > 7'd64 || (ext_sum == 7'd64 && remaining != 17'(ext_consumed));
+  // The one-hot stop selects its take, so no add waits for the scan
+  logic [5:0] ext_stop_pos;
+
+  always_comb begin
+    ext_stop_pos = 6'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (ext_first[i]) begin
+        ext_stop_pos = ext_stop_pos | (pos + 6'(i + 1));
+      end
+    end
+  end
+
+  assign ext_sum  = ext_found ? ext_stop_pos : pos + 6'(ext_limit);
+  assign ext_take = ext_found ? (ext_first & take_after[16:1]) != 16'd0 : take_after[ext_limit];
 
   // 255 * count + byte, added one cycle after the scan. The sum starts at
   // the nibble's 15 or 19, so the last add gives the length itself.
@@ -448,15 +539,14 @@ module dce_parser
               cmd_push        = seq_push_lits != 5'd0 || seq_match;
               push_payload    = {29'd0, offset_value[12:0], seq_match ? 17'(seq_nibble) + 17'd4 : 17'd0, 12'd0, seq_push_lits};
               offset_check    = seq_has_offset;
+              take_cur = seq_take;
               if (seq_ending) begin
                 remaining_next = 17'd0;
-                take_cur       = !end_in_line;
                 state_next     = ST_END;
                 end_code_next  = seq_end_code;
               end else begin
                 remaining_next = seq_rest;
-                pos_next       = seq_sum[5:0];
-                take_cur       = seq_sum[6];
+                pos_next       = seq_sum;
                 if (seq_nibble == 4'd15) begin
                   match_offset_next = offset_value;
                   ext_clear         = 1'b1;
@@ -467,7 +557,14 @@ module dce_parser
               end
             end
           end else if (is_token) begin
-            if (token_window_ok) begin
+            if (single_ok) begin
+              pos_next          = pos + 6'd2;
+              take_cur          = single_take;
+              remaining_next    = remaining - 17'd2;
+              match_nibble_next = token[3:0];
+              lit_left_next     = 17'd15 + 17'(view[1]);
+              state_next        = ST_LIT;
+            end else if (token_window_ok) begin
               pos_next          = pos + 6'd1;
               take_cur          = token_take;
               remaining_next    = remaining - 17'd1;
@@ -481,7 +578,7 @@ module dce_parser
                 state_next = ST_LIT;
               end
             end
-          end else if (cmd_room && (split_bytes != 5'd0 || remaining == 17'd0)) begin
+          end else if (cmd_room && split_room && (split_bytes != 5'd0 || remaining == 17'd0)) begin
             lit_push      = split_bytes;
             cmd_push      = split_bytes != 5'd0;
             push_payload  = {59'd0, 12'd0, split_bytes};
@@ -493,7 +590,7 @@ module dce_parser
               end_code_next  = remaining == lit_left ? ERR_NONE : ERR_OVERRUN;
             end else begin
               remaining_next = remaining - 17'(split_bytes);
-              pos_next       = split_sum[5:0];
+              pos_next       = split_sum;
             end
           end
         end
@@ -503,7 +600,7 @@ module dce_parser
         ST_MEXT: begin
           ext_step       = 1'b1;
           remaining_next = remaining - 17'(ext_consumed);
-          pos_next       = ext_sum[5:0];
+          pos_next       = ext_sum;
           take_cur       = ext_take;
           if (ext_found) begin
             state_next = state == ST_LEXT ? ST_LSUM : ST_MSUM;
@@ -584,8 +681,10 @@ module dce_parser
       if (head_start) begin
         stream <= head_pick;
       end
-      if (head_start || take_cur) begin
-        cur_line <= next_line;
+      if (head_start) begin
+        cur_line <= head_line;
+      end else if (take_cur) begin
+        cur_line <= stream_line;
       end
     end
   end
@@ -715,6 +814,18 @@ module dce_parser
 
   assign stage_cmd_push = stage_cmd_valid && !(offset_error && stage_lit_count == 5'd0);
 
+  // A command waits one more cycle, because its literals reach the head of
+  // the literal queue one cycle after their write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_cmd_valid <= 1'b0;
+      queue_cmd_entry <= '0;
+    end else begin
+      queue_cmd_valid <= stage_cmd_push;
+      queue_cmd_entry <= stage_cmd_final;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Queues
   // ---------------------------------------------------------------------------
@@ -728,8 +839,8 @@ module dce_parser
   ) u_command_queue (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (stage_cmd_push),
-    .push_entry (stage_cmd_final),
+    .push       (queue_cmd_valid),
+    .push_entry (queue_cmd_entry),
     .pop        (cmd_valid && cmd_ready),
     .head_valid (cmd_valid),
     .head_entry (head_entry),

@@ -8,6 +8,7 @@ module dce_parser_extension (
   input  logic [4:0]      limit,
 
   output logic            found,
+  output logic [15:0]     first,
   output logic [4:0]      consumed,
   output logic [4:0]      run_count,
   output logic [7:0]      last_byte
@@ -26,11 +27,18 @@ module dce_parser_extension (
     end
   end
 
+  // First stop, one-hot and as an index
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      first[i] = stops[i] && (stops & ((16'd1 << i) - 16'd1)) == 16'd0;
+    end
+  end
+
   always_comb begin
     stop_index = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (stops[i]) begin
-        stop_index = 4'(i);
+    for (int i = 0; i < 16; i++) begin
+      if (first[i]) begin
+        stop_index = stop_index | 4'(i);
       end
     end
   end

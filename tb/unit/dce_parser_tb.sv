@@ -23,8 +23,6 @@ module dce_parser_tb;
   localparam int LINE_KIND_BODY   = 1;
   localparam int LINE_KIND_SKIP   = 2;
 
-  localparam int LEN_MAX = 131071;
-
   typedef struct packed {
     logic [2:0]  kind;
     logic [57:0] dest;
