@@ -20,4 +20,20 @@ module dce_rob
   output logic [15:0][63:0]       read_data
 );
 
+  // Macro 8g+m holds bytes 8m to 8m+7 of the lines of group g
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar m = 0; m < 8; m++) begin : g_macro
+      dce_rf_128x64 u_macro (
+        .wclk  (write_clk),
+        .write (write & (write_group == 1'(g))),
+        .waddr (write_addr),
+        .wdata (write_data[64*m +: 64]),
+        .rclk  (read_clk),
+        .read  (read[8*g+m]),
+        .raddr (read_addr[8*g+m]),
+        .rdata (read_data[8*g+m])
+      );
+    end
+  end
+
 endmodule
