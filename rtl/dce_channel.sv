@@ -47,6 +47,48 @@ module dce_channel
 );
 
   // ===========================================================================
+  // Local resets
+  // ===========================================================================
+
+  // Each unit takes its own registered copy of the window reset, so that the
+  // port drives only these flops and each copy drives its unit's tree in a
+  // full cycle. The reset then acts one cycle later, which the regional
+  // gates' 8 open cycles after a reset cover.
+  logic rst_input_n;
+  logic rst_parser_n;
+  logic rst_copy_n;
+  logic rst_crc_n;
+  logic rst_fifo_core_n;
+  logic rst_status_n;
+  logic rst_fifo_pcie_n;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      rst_input_n     <= 1'b0;
+      rst_parser_n    <= 1'b0;
+      rst_copy_n      <= 1'b0;
+      rst_crc_n       <= 1'b0;
+      rst_fifo_core_n <= 1'b0;
+      rst_status_n    <= 1'b0;
+    end else begin
+      rst_input_n     <= 1'b1;
+      rst_parser_n    <= 1'b1;
+      rst_copy_n      <= 1'b1;
+      rst_crc_n       <= 1'b1;
+      rst_fifo_core_n <= 1'b1;
+      rst_status_n    <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_pcie) begin
+    if (!rst_pcie_n) begin
+      rst_fifo_pcie_n <= 1'b0;
+    end else begin
+      rst_fifo_pcie_n <= 1'b1;
+    end
+  end
+
+  // ===========================================================================
   // Units
   // ===========================================================================
 
@@ -61,7 +103,7 @@ module dce_channel
 
   dce_channel_input u_input (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_input_n),
     .in_valid   (in_valid),
     .in_stream  (in_stream),
     .in_quarter (in_quarter),
@@ -103,7 +145,7 @@ module dce_channel
 
   dce_parser u_parser (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_parser_n),
     .line_valid       (line_valid),
     .line_data        (line_data),
     .line_take        (line_take),
@@ -153,7 +195,7 @@ module dce_channel
 
   dce_copy_engine u_copy (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_copy_n),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_kind       (cmd_kind),
@@ -197,7 +239,7 @@ module dce_channel
 
   dce_crc32c u_crc (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_crc_n),
     .word_valid (out_valid && out_ready),
     .word_first (out_first),
     .word_data  (out_data),
@@ -207,9 +249,9 @@ module dce_channel
 
   dce_egress_fifo u_fifo (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_fifo_core_n),
     .clk_pcie       (clk_pcie),
-    .rst_pcie_n     (rst_pcie_n),
+    .rst_pcie_n     (rst_fifo_pcie_n),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_data       (out_data),
@@ -249,16 +291,45 @@ module dce_channel
 
   for (genvar s = 0; s < 2; s++) begin : g_status
 
-    logic finished;
-    logic failed;
-    logic header_failed;
+    logic       finished;
+    logic       failed;
+    logic       header_failed;
+    logic       started;
+    logic       busy_before;
+    logic [3:0] in_flight;
+    logic [3:0] in_flight_next;
+    logic [3:0] older;
 
     assign finished      = done_valid && (done_stream == 1'(s));
     assign failed        = finished && (done_error != ERR_NONE);
     assign header_failed = hdr_error_valid && (hdr_error_stream == 1'(s));
 
+    // The parser's busy flag rises once for each header that it accepts, and
+    // chunks of a stream finish in that order. The chunks still in flight
+    // when a header fails are older than it, so their codes must not
+    // replace the header's, even when software restarts the stream first.
+    assign started        = busy[s] && !busy_before;
+    assign in_flight_next = in_flight + 4'(started) - 4'(finished && (in_flight != 4'd0));
+
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
+      if (!rst_status_n) begin
+        busy_before <= 1'b0;
+        in_flight   <= 4'd0;
+        older       <= 4'd0;
+      end else begin
+        busy_before <= busy[s];
+        in_flight   <= in_flight_next;
+        if (header_failed) begin
+          older <= in_flight_next;
+        end else if (finished && (older != 4'd0)) begin
+          older <= older - 4'd1;
+        end
+      end
+    end
+
+    // Counters and codes
+    always_ff @(posedge clk_core) begin
+      if (!rst_status_n) begin
         stream_crc[s]        <= 32'h0;
         stream_chunks[s]     <= 16'h0;
         stream_errors[s]     <= 16'h0;
@@ -269,16 +340,18 @@ module dce_channel
         end
         stream_chunks[s] <= stream_chunks[s] + 16'(finished) + 16'(header_failed);
         stream_errors[s] <= stream_errors[s] + 16'(failed) + 16'(header_failed);
-
-        // A chunk that ends while its stream is stopped was parsed before the
-        // header error, so its code must not hide the newer one.
         if (header_failed) begin
           stream_error_code[s] <= hdr_error_code;
-        end else if (failed && !stopped[s]) begin
+        end else if (failed && (older == 4'd0)) begin
           stream_error_code[s] <= done_error;
         end
       end
     end
+
+    in_flight_bounded : assert property (
+      @(posedge clk_core) disable iff (!rst_status_n)
+      !(started && (in_flight == 4'd15) && !finished)
+    );
 
   end
 
@@ -326,7 +399,7 @@ module dce_channel
 
   // Restart of a stream
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_status_n) begin
       restart <= 2'b00;
     end else begin
       restart <= '0;
@@ -350,7 +423,7 @@ module dce_channel
   // quarter or a handshake, and both keep its gate open for longer than this
   // cycle of delay.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_status_n) begin
       ch_idle <= 1'b0;
     end else begin
       ch_idle <= input_idle && parser_idle && copy_idle && fifo_idle && !in_valid && !request_open;

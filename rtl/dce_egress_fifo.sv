@@ -80,7 +80,8 @@ module dce_egress_fifo
   logic [LINE_BYTES-1:0]  held_strb;
   logic [DEST_BITS-1:0]   held_addr;
   logic                   held_stream;
-  logic [M_USER_BITS-1:0] held_user;
+  logic [1:0]             held_flags;
+  logic [31:0]            held_crc;
 
   logic [1:0]             write_gray;
   logic [1:0]             read_gray;
@@ -117,18 +118,21 @@ module dce_egress_fifo
 
   // A full line that does not hold the chunk's last byte is never marked, so
   // an errored end at a line boundary below D writes the empty line after it.
-  logic                   held_free;
-  logic                   held_waiting;
-  logic                   assembly_move;
-  logic                   move_marked;
-  logic                   load_empty;
-  logic                   mark_held;
-  logic                   end_resolve;
-  logic [M_USER_BITS-1:0] end_mark;
-  logic [31:0]            chunk_crc;
+  logic        held_free;
+  logic        held_waiting;
+  logic        assembly_move;
+  logic        move_marked;
+  logic        load_empty;
+  logic        mark_held;
+  logic        end_resolve;
+  logic [1:0]  end_mark;
+  logic [1:0]  crc_wait;
+  logic        crc_due;
+  logic        mark_empty;
+  logic [31:0] chunk_crc;
 
   assign held_free    = !held_valid || fifo_write;
-  assign held_waiting = held_valid && !held_ready;
+  assign held_waiting = held_valid && !held_ready && (crc_wait == 2'b00);
 
   always_comb begin
     assembly_move = 1'b0;
@@ -153,9 +157,33 @@ module dce_egress_fifo
     end
   end
 
-  assign chunk_crc = pending_empty ? 32'h0 : crc;
-  assign end_mark  = {pending_error != ERR_NONE, 1'b1, chunk_crc};
+  assign end_mark  = {pending_error != ERR_NONE, 1'b1};
   assign out_ready = !(assembly_full && !assembly_move) && !(pending_end && !end_resolve);
+
+  // ---------------------------------------------------------------------------
+  // CRC of a marked line
+  // ---------------------------------------------------------------------------
+
+  // The CRC shows a word from the second edge after the word is taken. A
+  // chunk's last word is taken before its end resolves, and the next chunk's
+  // first word no earlier than that edge, so crc is sampled two edges after
+  // the end resolves. The marked line waits in the held register until then.
+  assign crc_due   = crc_wait[1];
+  assign chunk_crc = mark_empty ? 32'h0 : crc;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      crc_wait <= 2'b00;
+    end else begin
+      crc_wait <= {crc_wait[0], end_resolve};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (end_resolve) begin
+      mark_empty <= pending_empty;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Assembly register
@@ -239,7 +267,7 @@ module dce_egress_fifo
     if (!rst_core_n) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= end_resolve;
+      done_valid <= crc_due;
     end
   end
 
@@ -247,7 +275,9 @@ module dce_egress_fifo
     if (end_resolve) begin
       done_stream <= pending_stream;
       done_error  <= pending_error;
-      done_crc    <= chunk_crc;
+    end
+    if (crc_due) begin
+      done_crc <= chunk_crc;
     end
   end
 
@@ -261,9 +291,11 @@ module dce_egress_fifo
       held_ready <= 1'b0;
     end else if (assembly_move) begin
       held_valid <= 1'b1;
-      held_ready <= move_marked || !assembly_final;
-    end else if (load_empty || mark_held) begin
+      held_ready <= !move_marked && !assembly_final;
+    end else if (load_empty) begin
       held_valid <= 1'b1;
+      held_ready <= 1'b0;
+    end else if (crc_due) begin
       held_ready <= 1'b1;
     end else if (fifo_write) begin
       held_valid <= 1'b0;
@@ -277,14 +309,22 @@ module dce_egress_fifo
       held_strb   <= assembly_strb;
       held_addr   <= assembly_addr;
       held_stream <= assembly_stream;
-      held_user   <= move_marked ? end_mark : '0;
+      held_flags  <= move_marked ? end_mark : 2'b00;
     end else if (load_empty) begin
       held_strb   <= '0;
       held_addr   <= pending_dest;
       held_stream <= pending_stream;
-      held_user   <= end_mark;
+      held_flags  <= end_mark;
     end else if (mark_held) begin
-      held_user   <= end_mark;
+      held_flags  <= end_mark;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (crc_due) begin
+      held_crc <= chunk_crc;
+    end else if (assembly_move || load_empty) begin
+      held_crc <= 32'h0;
     end
   end
 
@@ -308,7 +348,7 @@ module dce_egress_fifo
       entry_data[write_index]   <= held_data;
       entry_strb[write_index]   <= held_strb;
       entry_addr[write_index]   <= held_addr;
-      entry_user[write_index]   <= held_user;
+      entry_user[write_index]   <= {held_flags, held_crc};
       entry_stream[write_index] <= held_stream;
     end
   end
@@ -401,11 +441,23 @@ module dce_egress_fifo
     !(word_take && out_first) || !chunk_open
   );
 
-  // An end is taken in any cycle, so one must never come while an earlier
-  // end still waits for the held register.
+  // An end is taken as a one-cycle pulse, so one must never come while an
+  // earlier end still waits for the held register. The copy engine gives an
+  // end only while out_ready is high, which rules that out.
   end_not_lost : assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
     !(end_valid && pending_end && !end_resolve)
+  );
+
+  end_with_ready : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    !end_valid || out_ready
+  );
+
+  // The next end resolves only after the marked line has taken its CRC.
+  crc_sampled_once : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    !end_resolve || (crc_wait == 2'b00)
   );
 
   empty_end_agrees : assert property (

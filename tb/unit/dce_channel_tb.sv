@@ -324,6 +324,23 @@ module dce_channel_tb;
     body_length = 0;
   endtask
 
+  // A one-line chunk whose magic is wrong. It stops the stream, counts as a
+  // finished and failed chunk, and writes nothing.
+  task automatic add_bad_header(input int stream);
+    int start;
+    start = stream_length[stream];
+    for (int i = 0; i < 64; i++) begin
+      stream_bytes[stream][start + i] = 8'h00;
+    end
+    {stream_bytes[stream][start + 3], stream_bytes[stream][start + 2],
+     stream_bytes[stream][start + 1], stream_bytes[stream][start]} = CHUNK_MAGIC ^ 32'h1;
+    stream_bytes[stream][start + 8]  = 8'd16;
+    stream_bytes[stream][start + 12] = 8'd16;
+    stream_length[stream] = start + 64;
+    chunks[stream]++;
+    failures[stream]++;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Dispatch model
   // ---------------------------------------------------------------------------
@@ -454,6 +471,7 @@ module dce_channel_tb;
 
   initial begin
     logic [31:0] value;
+    int          resume;
     errors          = 0;
     lines_checked   = 0;
     body_length     = 0;
@@ -524,6 +542,45 @@ module dce_channel_tb;
       $error("channel not idle at the end");
       errors++;
     end
+
+    // Stream 0: a long chunk that ends short of D, then a bad header that
+    // stops the stream while that chunk is still being written. The restart
+    // comes before the long chunk ends, and its code 13 must not replace the
+    // header's code 1.
+    put_sequence(8, 60000, 8, 1'b0, 12);
+    put_sequence(4, 0, 0, 1'b1, 13);
+    add_chunk(0, 65536, 58'h4000, 1'b1);
+    resume = stream_length[0] / 64 + 1;
+    add_bad_header(0);
+    put_sequence(20, 0, 0, 1'b1, 14);
+    add_chunk(0, 20, 58'h5000, 1'b1);
+
+    value = 32'h0;
+    while (value[0] == 1'b0) begin
+      register_access(1'b0, 0, 1, 32'h0, value);
+    end
+    if (expected[0].size() < 2) begin
+      $error("the long chunk ended before the restart, so the case was not reached");
+      errors++;
+    end
+    register_access(1'b1, 0, 0, {6'b0, 10'(resume), 15'b0, 1'b1}, value);
+
+    fork
+      begin
+        wait (expected[0].size() == 0);
+        repeat (50) @(posedge clk_core);
+      end
+      begin
+        #40us;
+        $error("timeout after the restart: %0d lines still expected", expected[0].size());
+        errors++;
+      end
+    join_any
+    disable fork;
+
+    check_register(0, 3, {16'(failures[0]), 16'(chunks[0])}, "STREAM_COUNT after the restart");
+    check_register(0, 2, last_crc[0], "STREAM_CRC after the restart");
+    check_register(0, 1, {6'b0, 10'(stream_length[0] / 64), 8'b0, ERR_MAGIC, 4'b0}, "STREAM_STATUS after the restart");
 
     $display("CHANNEL: %0d lines checked, chunks %0d and %0d", lines_checked, chunks[0], chunks[1]);
     if (errors == 0) begin

@@ -42,6 +42,7 @@ module dce_crc32c_tb;
   logic [7:0] message [0:1023];
   int         errors;
   int         checked;
+  int         cycle;
 
   function automatic logic [31:0] reference_crc(input int length);
     logic [31:0] state;
@@ -59,11 +60,56 @@ module dce_crc32c_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Result checks
+  // ---------------------------------------------------------------------------
+
+  // A word driven after edge c is taken at edge c + 1 and shows from edge
+  // c + 3. With the next chunk right behind, that is its only valid cycle.
+  typedef struct {
+    int          due;
+    logic [31:0] value;
+    string       name;
+    int          length;
+  } check_t;
+
+  check_t checks [$];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    while (checks.size() != 0 && checks[0].due <= cycle) begin
+      if (checks[0].due < cycle) begin
+        $error("%s: check of length %0d missed its cycle", checks[0].name, checks[0].length);
+        errors++;
+      end else if (crc !== checks[0].value) begin
+        $error("%s: length %0d, crc %08h, expected %08h", checks[0].name, checks[0].length, crc, checks[0].value);
+        errors++;
+      end
+      checked++;
+      void'(checks.pop_front());
+    end
+  end
+
+  task automatic expect_crc(input int length, input int wait_cycles, input string name);
+    check_t check;
+    check.value  = reference_crc(length);
+    check.length = length;
+    for (int k = 0; k <= wait_cycles; k++) begin
+      check.due  = cycle + 3 + k;
+      check.name = (k == 0) ? name : "held";
+      checks.push_back(check);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
 
   // Bytes after the last valid one carry noise, which the unit must ignore.
-  task automatic send_chunk(input int length, input bit gaps);
+  // The result is checked for the cycles of the idle gap that follows.
+  task automatic send_chunk(input int length, input bit gaps, input int idle_after, input string name);
     int position;
     position = 0;
     while (position < length) begin
@@ -80,20 +126,14 @@ module dce_crc32c_tb;
         word_data[8*b +: 8] = (position + b < length) ? message[position + b] : 8'($urandom);
       end
       position += 8;
+      if (position >= length) begin
+        expect_crc(length, idle_after, name);
+      end
       @(negedge clk);
     end
     word_valid = 1'b0;
     word_first = 1'b0;
-  endtask
-
-  task automatic check_chunk(input int length, input string name);
-    logic [31:0] expected;
-    expected = reference_crc(length);
-    if (crc !== expected) begin
-      $error("%s: length %0d, crc %08h, expected %08h", name, length, crc, expected);
-      errors++;
-    end
-    checked++;
+    repeat (idle_after) @(negedge clk);
   endtask
 
   initial begin
@@ -102,6 +142,7 @@ module dce_crc32c_tb;
     string check_value;
     errors      = 0;
     checked     = 0;
+    cycle       = 0;
     rst_n       = 1'b0;
     word_valid  = 1'b0;
     word_first  = 1'b0;
@@ -120,13 +161,11 @@ module dce_crc32c_tb;
     for (int i = 0; i < 9; i++) begin
       message[i] = check_value[i];
     end
-    send_chunk(9, 1'b0);
-    @(negedge clk);
-    if (crc !== 32'hE306_9283) begin
-      $error("check value: crc %08h, expected e3069283", crc);
+    send_chunk(9, 1'b0, 3, "check value");
+    if (reference_crc(9) !== 32'hE306_9283) begin
+      $error("reference: crc %08h, expected e3069283", reference_crc(9));
       errors++;
     end
-    checked++;
 
     // Random lengths, back to back and with gaps
     for (int chunk = 0; chunk < CHUNKS; chunk++) begin
@@ -134,25 +173,22 @@ module dce_crc32c_tb;
       for (int i = 0; i < length; i++) begin
         message[i] = 8'($urandom);
       end
-      send_chunk(length, chunk[0]);
-      @(negedge clk);
-      check_chunk(length, "random");
-      if ($urandom % 2 == 0) begin
-        @(negedge clk);
-      end else begin
-        // The result must hold while no word is taken.
-        repeat (3) @(negedge clk);
-        check_chunk(length, "held");
-        @(negedge clk);
-      end
+      send_chunk(length, chunk[0], ($urandom % 2 == 0) ? 0 : $urandom % 5, "random");
     end
+    repeat (4) @(negedge clk);
 
     // Reset in the middle of a chunk, then a whole chunk
     for (int i = 0; i < 64; i++) begin
       message[i] = 8'($urandom);
     end
     fork
-      send_chunk(64, 1'b0);
+      begin
+        word_valid = 1'b1;
+        word_first = 1'b1;
+        word_bytes = 4'd8;
+        repeat (5) @(negedge clk);
+        word_valid = 1'b0;
+      end
       begin
         repeat (3) @(negedge clk);
         rst_n = 1'b0;
@@ -161,9 +197,12 @@ module dce_crc32c_tb;
       end
     join
     @(negedge clk);
-    send_chunk(64, 1'b0);
-    @(negedge clk);
-    check_chunk(64, "after reset");
+    send_chunk(64, 1'b0, 2, "after reset");
+    repeat (4) @(negedge clk);
+    if (checks.size() != 0) begin
+      $error("%0d checks never ran", checks.size());
+      errors++;
+    end
 
     $display("CRC: %0d chunks checked, %0d errors", checked, errors);
     if (errors == 0) begin
