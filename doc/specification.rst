@@ -113,6 +113,59 @@ Credit leaves only from the freed pointer, so a write that the credit allows
 always finds its slot free. Ingress judges a line against its own freed
 pointer, which is never ahead of the one that dispatch has seen.
 
+The frontier steps while the slot at the frontier has landed and the frontier
+is less than 32 lines ahead of the freed pointer, because the slot may still
+hold the unfreed line of the previous lap. The freed pointer steps while the
+synchronised release pointer differs from it, clearing the landed bit in the
+same edge. While a credit message is offered and not taken, its line field
+follows the stream's freed pointer.
+
+The ingress pipeline is listed below, in clk_pcie cycles from the cycle in
+which a beat is taken.
+
+======= ========================================================================
+Cycle   Work
+======= ========================================================================
+0       beat taken; its line judged against the window, the landed bit and the
+        strobes, with a bypass from the write stage so that a line in flight
+        counts as landed; the reorder write registers load; the burst's last
+        beat pushes its response
+1       the macros write the line, and the landed bit is set at the same edge
+2       the frontier may step at the end of this cycle at the earliest
+======= ========================================================================
+
+The address channel has a 2-entry queue and takes the next burst in the cycle
+of the previous burst's last beat. At most 4 bursts are open, so the response
+queue never overflows. A window reset marks every queued burst as aborted:
+its remaining beats are taken after the reset, none is written, and its
+response is SLVERR.
+
+Two Murphi models check the protocol (``make model``). The message model holds
+one stream, 2 slots and an 8-line ring, with up to two resets of either side,
+and a synchroniser that returns a pointer's old or new value. It checks slot
+ownership, the data that dispatch reads (line and reset epoch), release order,
+that a write that the credit allows is accepted, and progress. It leaves out
+senders that write more than one window beyond their credit, bursts of more
+than one beat, and resets that assert at different times on the two sides.
+The pipeline model runs the ingress pipeline cycle by cycle with the landed
+bits, pointers, address queue and write stage, and checks the same properties.
+It leaves out old-value sampling (covered by the message model) and the
+response channel. Each rule of the design below, switched off in a model,
+gives a counterexample, and each counterexample is a directed test of the
+window unit bench.
+
+============================ ========================================= ==============
+Rule                         Counterexample without it                 Test
+============================ ========================================= ==============
+frontier stops at freed + 32 frontier passes an unfreed line of the    full_window
+                             previous lap
+credit only from freed       a credited write is refused               first_cycle_credit
+abort a burst across a       an old beat lands in the new window       core_reset_mid_burst
+window reset
+one pointer step a cycle     Gray 000 to 011 is read as 3              hole
+landed bypass                two back-to-back writes of one line land  same_line
+============================ ========================================= ==============
+
 Dispatch reads 16 bytes a cycle for each channel straight from a macro pair.
 Channel n reads quarter (t + n) mod 4 of its line in cycle t, so no two
 channels read one macro in the same cycle, and the read side carries one line
@@ -137,7 +190,88 @@ chunks. A partial history word at a chunk's end waits in its stream's register
 until the stream's next chunk completes it, because the macro has no write
 mask.
 
-2.3 History
+2.3 Parser
+----------
+
+The parser has two stages. The step stage holds the open chunk's current line
+and reads a 17-byte view at the byte position of the current line and the
+stream's next line. Each cycle it decides one step, which moves the position
+and the remaining body count, takes the next line when the step crosses a
+line boundary, and sends at most one command and up to 16 literal bytes to the
+write stage. The decision for every literal count is worked out from registers
+and the token only selects among them. The write stage writes both queues in
+one cycle, so a sequence's command and its literals appear together. The
+queue heads leave registers. A command reaches the copy engine 3 cycles after
+the step that decides it.
+
+The cost of each sequence shape is listed below, with the next line present
+and room in both queues. L is the literal count, E and F are the numbers of
+extension bytes.
+
+====================================== ======================================
+Shape                                  Cycles
+====================================== ======================================
+L up to 14, match nibble below 15      1
+L = 15                                 2
+L from 16 to 269                       2 + ceil((L - 15) / 16)
+L of 270 or more                       3 + ceil(E / 16) + ceil((L - 15) / 16)
+match nibble 15                        add ceil(F / 16) + 1
+header, END                            1 each
+====================================== ======================================
+
+On realistic data (L from 0 to 15, matches of 4 to 18 bytes) a sequence takes
+1.35 cycles on average, which supplies about 15 output bytes a cycle, ahead of
+the copy engine's 8. A run of 4-byte matches gives the copy engine only 4
+bytes a cycle, because the parser decodes at most one sequence a cycle. The
+errors are found as listed below.
+
+===== =========================================== =================================
+Code  Found                                       Pushed
+===== =========================================== =================================
+1-4   in the header step, on the line at the      nothing; the stream stops
+      buffer's head (the line is not taken)
+8     the cycle after the step that read the      the sequence's literals, then END
+      offset
+10    the step whose bytes reach the end of C     the literals within C, then END
+11    the step that ends the body after a match   the whole sequence, then END
+===== =========================================== =================================
+
+After END the rest of the body up to C is discarded and the next header is
+read at the following line.
+
+2.4 Copy engine
+---------------
+
+The copy engine is a six-stage pipeline, listed below. When its 2-entry output
+buffer is full, every stage holds and no macro is enabled, so no stage waits
+on the egress FIFO directly.
+
+====== ==========================================================================
+Stage  Work
+====== ==========================================================================
+check  takes one command a cycle, applies errors 9, 12 and 13 and the stream's
+       valid history, and writes a record into a 2-entry queue
+plan   builds one pass a cycle from the rest of the current record and at most
+       one new record; a chunk's END rides along in the same pass
+select computes each byte's source code and the history words that the pass
+       needs, reusing the word already read for a continuing match
+read   arbitrates each macro and issues the reads and writes
+wait   captures the macro outputs into four history-word registers
+data   builds the word through one flat multiplexer per byte, writes it into the
+       stream's recent-output ring and pushes it into the output buffer
+====== ==========================================================================
+
+Each recent-output register is a ring of RECENT_BYTES slots, and stream byte
+p lies in slot p mod RECENT_BYTES. Every group of 8 slots holds one history
+word. A byte's source is a ring slot, a literal of the pass, a byte of the
+same word built earlier, or a byte of one of the four history words. For byte
+i of a match that starts at byte s of the word with offset d, the relative
+source is j = s - d + ((i - s) mod d) when d is under 8, and j = i - d
+otherwise. If j is 0 or more, the byte takes the source of byte j of the same
+word. If j lies from -RECENT_BYTES to -1, the byte reads the ring. Otherwise
+it reads history.
+
+2.5 History
 -----------
 
 Both streams' 4 KiB windows are interleaved across the four single-port
@@ -146,7 +280,7 @@ address {s, w[8:2]}. A read of 8 bytes spans two words in two macros, and a
 write takes one word, so an output word that continues one match needs at most
 three of the four macros.
 
-2.4 History bound
+2.6 History bound
 -----------------
 
 Every output word must be readable from history at most 5 cycles after it is
@@ -155,7 +289,7 @@ smallest accepted depth of 40 bytes. A match just beyond RECENT_BYTES then
 never reads a stale word. Each queued write carries a deadline and takes its
 macro ahead of reads before the deadline passes.
 
-2.5 CRC and egress FIFO
+2.7 CRC and egress FIFO
 -----------------------
 
 CRC-32C runs over 8 bytes a cycle, with a byte count on the last word. Output
@@ -163,16 +297,12 @@ words fill a 64-byte assembly register, which is written into the 2-line
 egress FIFO. The FIFO's storage and write pointer are on clk_core, and its read
 pointer and output multiplexer are on clk_pcie inside the partition. Each
 channel fills a line every 8 ns, so an entry must come back free within 16 ns.
+The CRC registers each word that it takes and its result, so the result of a
+chunk is ready two edges after its last word. The line that carries the mark
+waits for it in a held-line register while the assembly goes on with the next
+chunk, so a chunk end costs the writer no cycle.
 
-2.6 Sizing
-----------
-
-The partition is planned at 26,000 cells with 4 history macros and the top at
-15,000 cells with 16 reorder macros, 119,000 cells in all. RECENT_BYTES (40 to
-64 in steps of 8) moves the size most and is set at the first synthesis to the
-value that comes nearest the planned count. Throughput does not depend on it.
-
-2.7 Egress FIFO round trip
+2.8 Egress FIFO round trip
 --------------------------
 
 Each channel fills a line every 8 ns, so an entry of the 2-line FIFO must come
@@ -194,8 +324,17 @@ This leaves 1 ns of the 16 ns. There is no logic or extra stage between a
 pointer register and its synchroniser, nor between the second stage and the
 full and empty compares. A first stage that samples a changing bit late costs
 one more cycle of its clock, which is one or two stall cycles of the writer
-for each such event. The unit bench measured 14.0 ns at most and no writer
-wait at full rate.
+for each such event. The unit bench measured 16.0 ns at most, with the CRC's result register in
+place, and no writer wait at full rate, so the round trip has no margin left
+beyond the cycle-exact sum above.
+
+2.9 Sizing
+----------
+
+The partition is planned at 26,000 cells with 4 history macros and the top at
+15,000 cells with 16 reorder macros, 119,000 cells in all. RECENT_BYTES (40 to
+64 in steps of 8) moves the size most and is set at the first synthesis to the
+value that comes nearest the planned count. Throughput does not depend on it.
 
 3. Clocks, modes and resets
 ===========================
