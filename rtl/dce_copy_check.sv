@@ -27,8 +27,6 @@ module dce_copy_check
   output logic [1:0]           rec_end,
   output logic [1:0]           rec_first,
   output logic [1:0]           rec_stream,
-  output logic [DEST_BITS-1:0] rec_dest       [2],
-  output logic [16:0]          rec_decomp_len [2],
   output logic [16:0]          rec_lit        [2],
   output logic [16:0]          rec_skip       [2],
   output logic [16:0]          rec_match      [2],
@@ -38,6 +36,11 @@ module dce_copy_check
   output logic [3:0]           rec_error      [2],
   output logic [1:0]           rec_empty,
   input  logic [1:0]           rec_pop,
+
+  // Destination and length of the chunk at the output
+  output logic [DEST_BITS-1:0] head_dest,
+  output logic [16:0]          head_decomp_len,
+  input  logic                 head_pop,
 
   output logic                 busy
 );
@@ -49,17 +52,19 @@ module dce_copy_check
   logic                 chunk_open;
   logic                 start_pending;
   logic                 chunk_stream;
-  logic [DEST_BITS-1:0] chunk_dest;
   logic [16:0]          chunk_len;
   logic [16:0]          chunk_room;
   logic [3:0]           chunk_error;
   logic [12:0]          valid_hist [2];
 
-  logic [1:0]           count;
+  localparam int DEPTH = 4;
+
+  logic [2:0]           count;
+  logic [2:0]           chunks;
   logic                 take;
 
-  // A START pushes no record, so it is taken even with the queue full
-  assign cmd_ready = (count < 2'd2) | (cmd_kind == KIND_START);
+  // A START pushes no record but needs a free chunk entry
+  assign cmd_ready = (cmd_kind == KIND_START) ? (chunks != 3'd4) : (count != 3'd4);
   assign take      = cmd_valid & cmd_ready;
 
   // ---------------------------------------------------------------------------
@@ -166,56 +171,115 @@ module dce_copy_check
   // Record queue
   // ---------------------------------------------------------------------------
 
-  logic [1:0] remain;
+  logic        q_end         [DEPTH];
+  logic        q_first       [DEPTH];
+  logic        q_stream      [DEPTH];
+  logic [16:0] q_lit         [DEPTH];
+  logic [16:0] q_skip        [DEPTH];
+  logic [16:0] q_match       [DEPTH];
+  logic [3:0]  q_lit_short   [DEPTH];
+  logic [3:0]  q_match_short [DEPTH];
+  logic [12:0] q_offset      [DEPTH];
+  logic [3:0]  q_error       [DEPTH];
+  logic        q_empty       [DEPTH];
 
-  assign remain = count - rec_pop;
+  logic [2:0] remain;
+  logic [2:0] count_next;
+
+  assign remain     = count - {1'b0, rec_pop};
+  assign count_next = remain + {2'd0, push};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count     <= 2'd0;
+      count     <= 3'd0;
       rec_valid <= 2'b00;
     end else begin
-      count        <= remain + {1'b0, push};
-      rec_valid[0] <= (remain != 2'd0) | push;
-      rec_valid[1] <= (remain == 2'd2) | ((remain == 2'd1) & push);
+      count     <= count_next;
+      rec_valid <= {count_next > 3'd1, count_next != 3'd0};
+    end
+  end
+
+  // Entries move up by the number popped and the new record lands behind them
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (push && 3'(k) == remain) begin
+        q_end[k]         <= push_end;
+        q_first[k]       <= start_pending;
+        q_stream[k]      <= chunk_stream;
+        q_lit[k]         <= push_lit;
+        q_skip[k]        <= push_skip;
+        q_match[k]       <= push_match;
+        q_lit_short[k]   <= short_len(push_lit);
+        q_match_short[k] <= short_len(push_match);
+        q_offset[k]      <= cmd_offset;
+        q_error[k]       <= push_error;
+        q_empty[k]       <= push_empty;
+      end else if (rec_pop != 2'd0 && k + int'(rec_pop) < DEPTH) begin
+        q_end[k]         <= q_end[k + int'(rec_pop)];
+        q_first[k]       <= q_first[k + int'(rec_pop)];
+        q_stream[k]      <= q_stream[k + int'(rec_pop)];
+        q_lit[k]         <= q_lit[k + int'(rec_pop)];
+        q_skip[k]        <= q_skip[k + int'(rec_pop)];
+        q_match[k]       <= q_match[k + int'(rec_pop)];
+        q_lit_short[k]   <= q_lit_short[k + int'(rec_pop)];
+        q_match_short[k] <= q_match_short[k + int'(rec_pop)];
+        q_offset[k]      <= q_offset[k + int'(rec_pop)];
+        q_error[k]       <= q_error[k + int'(rec_pop)];
+        q_empty[k]       <= q_empty[k + int'(rec_pop)];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      rec_end[k]         = q_end[k];
+      rec_first[k]       = q_first[k];
+      rec_stream[k]      = q_stream[k];
+      rec_lit[k]         = q_lit[k];
+      rec_skip[k]        = q_skip[k];
+      rec_match[k]       = q_match[k];
+      rec_lit_short[k]   = q_lit_short[k];
+      rec_match_short[k] = q_match_short[k];
+      rec_offset[k]      = q_offset[k];
+      rec_error[k]       = q_error[k];
+      rec_empty[k]       = q_empty[k];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chunk destinations
+  // ---------------------------------------------------------------------------
+
+  // One entry per chunk from its START until its end leaves the engine
+  logic [DEST_BITS-1:0] chunk_dest_ring [4];
+  logic [16:0]          chunk_len_ring  [4];
+  logic [1:0]           chunk_write;
+  logic [1:0]           chunk_read;
+  logic                 chunk_push;
+
+  assign chunk_push = take & (cmd_kind == KIND_START);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunks      <= 3'd0;
+      chunk_write <= 2'd0;
+      chunk_read  <= 2'd0;
+    end else begin
+      chunks      <= chunks + {2'd0, chunk_push} - {2'd0, head_pop};
+      chunk_write <= chunk_write + {1'b0, chunk_push};
+      chunk_read  <= chunk_read + {1'b0, head_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    // Only entry 1 moves up, when one record leaves and two were held
-    if (rec_pop == 2'd1 && count == 2'd2) begin
-      rec_end[0]         <= rec_end[1];
-      rec_first[0]       <= rec_first[1];
-      rec_stream[0]      <= rec_stream[1];
-      rec_dest[0]        <= rec_dest[1];
-      rec_decomp_len[0]  <= rec_decomp_len[1];
-      rec_lit[0]         <= rec_lit[1];
-      rec_skip[0]        <= rec_skip[1];
-      rec_match[0]       <= rec_match[1];
-      rec_lit_short[0]   <= rec_lit_short[1];
-      rec_match_short[0] <= rec_match_short[1];
-      rec_offset[0]      <= rec_offset[1];
-      rec_error[0]       <= rec_error[1];
-      rec_empty[0]       <= rec_empty[1];
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (push && 2'(k) == remain) begin
-        rec_end[k]         <= push_end;
-        rec_first[k]       <= start_pending;
-        rec_stream[k]      <= chunk_stream;
-        rec_dest[k]        <= chunk_dest;
-        rec_decomp_len[k]  <= chunk_len;
-        rec_lit[k]         <= push_lit;
-        rec_skip[k]        <= push_skip;
-        rec_match[k]       <= push_match;
-        rec_lit_short[k]   <= short_len(push_lit);
-        rec_match_short[k] <= short_len(push_match);
-        rec_offset[k]      <= cmd_offset;
-        rec_error[k]       <= push_error;
-        rec_empty[k]       <= push_empty;
-      end
+    if (chunk_push) begin
+      chunk_dest_ring[chunk_write] <= cmd_dest;
+      chunk_len_ring[chunk_write]  <= cmd_decomp_len;
     end
   end
+
+  assign head_dest       = chunk_dest_ring[chunk_read];
+  assign head_decomp_len = chunk_len_ring[chunk_read];
 
   // ---------------------------------------------------------------------------
   // Chunk state update
@@ -226,7 +290,6 @@ module dce_copy_check
       chunk_open    <= 1'b0;
       start_pending <= 1'b0;
       chunk_stream  <= 1'b0;
-      chunk_dest    <= '0;
       chunk_len     <= 17'd0;
       chunk_room    <= 17'd0;
       chunk_error   <= ERR_NONE;
@@ -238,7 +301,6 @@ module dce_copy_check
           chunk_open    <= 1'b1;
           start_pending <= 1'b1;
           chunk_stream  <= cmd_stream;
-          chunk_dest    <= cmd_dest;
           chunk_len     <= cmd_decomp_len;
           chunk_room    <= cmd_decomp_len;
           chunk_error   <= ERR_NONE;
@@ -265,6 +327,6 @@ module dce_copy_check
     end
   end
 
-  assign busy = chunk_open | (count != 2'd0);
+  assign busy = chunk_open | (count != 3'd0) | (chunks != 3'd0);
 
 endmodule

@@ -21,8 +21,6 @@ module dce_copy_data
   input  logic [63:0]          sel_lit,
   input  logic                 sel_final,
   input  logic                 sel_first,
-  input  logic [DEST_BITS-1:0] sel_dest,
-  input  logic [16:0]          sel_decomp_len,
   input  logic                 sel_end,
   input  logic [3:0]           sel_end_error,
   input  logic                 sel_end_empty,
@@ -43,14 +41,11 @@ module dce_copy_data
   output logic [3:0]           out_bytes,
   output logic                 out_first,
   output logic                 out_stream,
-  output logic [DEST_BITS-1:0] out_dest,
-  output logic [16:0]          out_decomp_len,
 
   // Chunk end
   output logic                 end_valid,
   output logic                 end_stream,
   output logic [3:0]           end_error,
-  output logic [DEST_BITS-1:0] end_dest,
   output logic                 end_empty,
 
   output logic                 busy
@@ -71,8 +66,6 @@ module dce_copy_data
   logic [63:0]          wait_lit;
   logic                 wait_final;
   logic                 wait_first;
-  logic [DEST_BITS-1:0] wait_dest;
-  logic [16:0]          wait_decomp_len;
   logic                 wait_end;
   logic [3:0]           wait_end_error;
   logic                 wait_end_empty;
@@ -86,8 +79,6 @@ module dce_copy_data
   logic [63:0]          data_lit;
   logic                 data_final;
   logic                 data_first;
-  logic [DEST_BITS-1:0] data_dest;
-  logic [16:0]          data_decomp_len;
   logic                 data_end;
   logic [3:0]           data_end_error;
   logic                 data_end_empty;
@@ -115,8 +106,6 @@ module dce_copy_data
       wait_lit        <= sel_lit;
       wait_final      <= sel_final;
       wait_first      <= sel_first;
-      wait_dest       <= sel_dest;
-      wait_decomp_len <= sel_decomp_len;
       wait_end        <= sel_end;
       wait_end_error  <= sel_end_error;
       wait_end_empty  <= sel_end_empty;
@@ -128,8 +117,6 @@ module dce_copy_data
       data_lit        <= wait_lit;
       data_final      <= wait_final;
       data_first      <= wait_first;
-      data_dest       <= wait_dest;
-      data_decomp_len <= wait_decomp_len;
       data_end        <= wait_end;
       data_end_error  <= wait_end_error;
       data_end_empty  <= wait_end_empty;
@@ -272,8 +259,6 @@ module dce_copy_data
   logic [3:0]           buf_bytes      [2];
   logic                 buf_first      [2];
   logic                 buf_stream     [2];
-  logic [DEST_BITS-1:0] buf_dest       [2];
-  logic [16:0]          buf_decomp_len [2];
   logic                 buf_end        [2];
   logic [3:0]           buf_end_error  [2];
   logic                 buf_end_empty  [2];
@@ -285,7 +270,7 @@ module dce_copy_data
   // A full buffer holds every stage, so no stage waits on out_ready itself
   assign advance = !(buf_valid[0] & buf_valid[1]);
   assign push    = emit & ((data_stop != 4'd0) | data_end);
-  assign pop     = buf_valid[0] & (!buf_word[0] | out_ready);
+  assign pop     = buf_valid[0] & out_ready;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -321,8 +306,6 @@ module dce_copy_data
         buf_bytes[0]      <= buf_bytes[1];
         buf_first[0]      <= buf_first[1];
         buf_stream[0]     <= buf_stream[1];
-        buf_dest[0]       <= buf_dest[1];
-        buf_decomp_len[0] <= buf_decomp_len[1];
         buf_end[0]        <= buf_end[1];
         buf_end_error[0]  <= buf_end_error[1];
         buf_end_empty[0]  <= buf_end_empty[1];
@@ -332,8 +315,6 @@ module dce_copy_data
         buf_bytes[k]      <= data_stop;
         buf_first[k]      <= data_first;
         buf_stream[k]     <= data_stream;
-        buf_dest[k]       <= data_dest;
-        buf_decomp_len[k] <= data_decomp_len;
         buf_end[k]        <= data_end;
         buf_end_error[k]  <= data_end_error;
         buf_end_empty[k]  <= data_end_empty;
@@ -346,13 +327,11 @@ module dce_copy_data
   assign out_bytes      = buf_bytes[0];
   assign out_first      = buf_first[0];
   assign out_stream     = buf_stream[0];
-  assign out_dest       = buf_dest[0];
-  assign out_decomp_len = buf_decomp_len[0];
 
-  assign end_valid  = buf_valid[0] & buf_end[0] & (!buf_word[0] | out_ready);
+  // The end is a one-cycle pulse taken only while out_ready is high
+  assign end_valid  = buf_valid[0] & buf_end[0] & out_ready;
   assign end_stream = buf_stream[0];
   assign end_error  = buf_end_error[0];
-  assign end_dest   = buf_dest[0];
   assign end_empty  = buf_end_empty[0];
 
   assign busy = wait_valid | data_valid | hist_pending | buf_valid[0];

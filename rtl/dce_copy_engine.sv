@@ -55,8 +55,6 @@ module dce_copy_engine
   logic [1:0]           rec_end;
   logic [1:0]           rec_first;
   logic [1:0]           rec_stream;
-  logic [DEST_BITS-1:0] rec_dest        [2];
-  logic [16:0]          rec_decomp_len  [2];
   logic [16:0]          rec_lit         [2];
   logic [16:0]          rec_skip        [2];
   logic [16:0]          rec_match       [2];
@@ -86,8 +84,6 @@ module dce_copy_engine
     .rec_end         (rec_end),
     .rec_first       (rec_first),
     .rec_stream      (rec_stream),
-    .rec_dest        (rec_dest),
-    .rec_decomp_len  (rec_decomp_len),
     .rec_lit         (rec_lit),
     .rec_skip        (rec_skip),
     .rec_match       (rec_match),
@@ -97,6 +93,9 @@ module dce_copy_engine
     .rec_error       (rec_error),
     .rec_empty       (rec_empty),
     .rec_pop         (rec_pop),
+    .head_dest       (out_dest),
+    .head_decomp_len (out_decomp_len),
+    .head_pop        (end_valid),
     .busy            (check_busy)
   );
 
@@ -123,8 +122,6 @@ module dce_copy_engine
   logic [11:0]          pass_y_source;
   logic                 pass_final;
   logic                 pass_first;
-  logic [DEST_BITS-1:0] pass_dest;
-  logic [16:0]          pass_decomp_len;
   logic                 pass_end;
   logic [3:0]           pass_end_error;
   logic                 pass_end_empty;
@@ -138,8 +135,6 @@ module dce_copy_engine
     .rec_end         (rec_end),
     .rec_first       (rec_first),
     .rec_stream      (rec_stream),
-    .rec_dest        (rec_dest),
-    .rec_decomp_len  (rec_decomp_len),
     .rec_lit         (rec_lit),
     .rec_skip        (rec_skip),
     .rec_match       (rec_match),
@@ -170,8 +165,6 @@ module dce_copy_engine
     .pass_y_source   (pass_y_source),
     .pass_final      (pass_final),
     .pass_first      (pass_first),
-    .pass_dest       (pass_dest),
-    .pass_decomp_len (pass_decomp_len),
     .pass_end        (pass_end),
     .pass_end_error  (pass_end_error),
     .pass_end_empty  (pass_end_empty),
@@ -192,8 +185,6 @@ module dce_copy_engine
   logic [63:0]          sel_lit;
   logic                 sel_final;
   logic                 sel_first;
-  logic [DEST_BITS-1:0] sel_dest;
-  logic [16:0]          sel_decomp_len;
   logic                 sel_end;
   logic [3:0]           sel_end_error;
   logic                 sel_end_empty;
@@ -202,6 +193,10 @@ module dce_copy_engine
   logic [7:0]           sel_addr  [4];
   logic                 sel_copy;
   logic [1:0]           sel_copy_slot;
+  logic                 next_valid;
+  logic [3:0]           next_read;
+  logic [1:0]           next_macro [4];
+  logic [7:0]           next_addr  [4];
 
   dce_copy_select u_select (
     .clk             (clk),
@@ -225,8 +220,6 @@ module dce_copy_engine
     .pass_y_source   (pass_y_source),
     .pass_final      (pass_final),
     .pass_first      (pass_first),
-    .pass_dest       (pass_dest),
-    .pass_decomp_len (pass_decomp_len),
     .pass_end        (pass_end),
     .pass_end_error  (pass_end_error),
     .pass_end_empty  (pass_end_empty),
@@ -240,8 +233,6 @@ module dce_copy_engine
     .sel_lit         (sel_lit),
     .sel_final       (sel_final),
     .sel_first       (sel_first),
-    .sel_dest        (sel_dest),
-    .sel_decomp_len  (sel_decomp_len),
     .sel_end         (sel_end),
     .sel_end_error   (sel_end_error),
     .sel_end_empty   (sel_end_empty),
@@ -249,7 +240,11 @@ module dce_copy_engine
     .sel_macro       (sel_macro),
     .sel_addr        (sel_addr),
     .sel_copy        (sel_copy),
-    .sel_copy_slot   (sel_copy_slot)
+    .sel_copy_slot   (sel_copy_slot),
+    .next_valid      (next_valid),
+    .next_read       (next_read),
+    .next_macro      (next_macro),
+    .next_addr       (next_addr)
   );
 
   // ---------------------------------------------------------------------------
@@ -274,6 +269,10 @@ module dce_copy_engine
     .sel_copy      (sel_copy),
     .sel_copy_slot (sel_copy_slot),
     .sel_done      (sel_done),
+    .next_valid    (next_valid),
+    .next_read     (next_read),
+    .next_macro    (next_macro),
+    .next_addr     (next_addr),
     .write_valid   (write_valid),
     .write_macro   (write_macro),
     .write_addr    (write_addr),
@@ -302,8 +301,6 @@ module dce_copy_engine
     .sel_lit        (sel_lit),
     .sel_final      (sel_final),
     .sel_first      (sel_first),
-    .sel_dest       (sel_dest),
-    .sel_decomp_len (sel_decomp_len),
     .sel_end        (sel_end),
     .sel_end_error  (sel_end_error),
     .sel_end_empty  (sel_end_empty),
@@ -318,16 +315,15 @@ module dce_copy_engine
     .out_bytes      (out_bytes),
     .out_first      (out_first),
     .out_stream     (out_stream),
-    .out_dest       (out_dest),
-    .out_decomp_len (out_decomp_len),
     .end_valid      (end_valid),
     .end_stream     (end_stream),
     .end_error      (end_error),
-    .end_dest       (end_dest),
     .end_empty      (end_empty),
     .busy           (data_busy)
   );
 
-  assign idle = !(check_busy | plan_busy | pass_valid | sel_valid | hist_busy | data_busy);
+  assign end_dest = out_dest;
+
+  assign idle = !(check_busy | plan_busy | pass_valid | next_valid | sel_valid | hist_busy | data_busy);
 
 endmodule

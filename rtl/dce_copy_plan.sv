@@ -15,8 +15,6 @@ module dce_copy_plan
   input  logic [1:0]           rec_end,
   input  logic [1:0]           rec_first,
   input  logic [1:0]           rec_stream,
-  input  logic [DEST_BITS-1:0] rec_dest       [2],
-  input  logic [16:0]          rec_decomp_len [2],
   input  logic [16:0]          rec_lit        [2],
   input  logic [16:0]          rec_skip       [2],
   input  logic [16:0]          rec_match      [2],
@@ -51,8 +49,6 @@ module dce_copy_plan
   output logic [11:0]          pass_y_source,
   output logic                 pass_final,
   output logic                 pass_first,
-  output logic [DEST_BITS-1:0] pass_dest,
-  output logic [16:0]          pass_decomp_len,
   output logic                 pass_end,
   output logic [3:0]           pass_end_error,
   output logic                 pass_end_empty,
@@ -76,8 +72,6 @@ module dce_copy_plan
 
   logic                 chunk_active;
   logic                 chunk_stream;
-  logic [DEST_BITS-1:0] chunk_dest;
-  logic [16:0]          chunk_len;
   logic                 chunk_first_word;
 
   logic [2:0]           fill;
@@ -176,14 +170,41 @@ module dce_copy_plan
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Literals
+  // ---------------------------------------------------------------------------
+
+  // Literals are popped one cycle after use, from a register, because the
+  // queue head needs its pop count early in the cycle. Bytes used in the last
+  // cycle still stand at the head, so the view starts behind them.
+  logic [4:0]  lit_avail;
+  logic [7:0]  lit_view [8];
+
+  assign lit_avail = lit_count - {1'b0, lit_pop};
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [3:0] at;
+      at          = 4'(j) + lit_pop;
+      lit_view[j] = lit_data[8*at +: 8];
+    end
+  end
+
   assign lit_need = a_lit + a_skip + b_lit;
-  assign lit_ok   = ({1'b0, lit_need} <= lit_count);
+  assign lit_ok   = ({1'b0, lit_need} <= lit_avail);
   assign work     = cur_valid | b_take;
   assign fire     = advance & work & lit_ok & (!pass_valid | pass_ready);
   assign send     = (stop != {1'b0, fill}) | chunk_end;
 
   assign rec_pop = fire ? ({1'b0, b_take} + {1'b0, c_take}) : 2'd0;
-  assign lit_pop = fire ? lit_need : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lit_pop <= 4'd0;
+    end else begin
+      lit_pop <= fire ? lit_need : 4'd0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Literal capture
@@ -201,7 +222,7 @@ module dce_copy_plan
       end else begin
         index = 4'(i) - x_stop + a_lit;
       end
-      lit_bytes[8*i +: 8] = lit_data[8*index[2:0] +: 8];
+      lit_bytes[8*i +: 8] = lit_view[index[2:0]];
     end
   end
 
@@ -235,8 +256,6 @@ module dce_copy_plan
       pass_y_source   <= word_pos - rec_offset[0][11:0];
       pass_final      <= final_word;
       pass_first      <= start_chunk | chunk_first_word;
-      pass_dest       <= start_chunk ? rec_dest[0] : chunk_dest;
-      pass_decomp_len <= start_chunk ? rec_decomp_len[0] : chunk_len;
       pass_end        <= chunk_end;
       pass_end_error  <= c_take ? rec_error[1] : rec_error[0];
       pass_end_empty  <= c_take ? rec_empty[1] : rec_empty[0];
@@ -260,8 +279,6 @@ module dce_copy_plan
       cur_started      <= 1'b0;
       chunk_active     <= 1'b0;
       chunk_stream     <= 1'b0;
-      chunk_dest       <= '0;
-      chunk_len        <= 17'd0;
       chunk_first_word <= 1'b0;
       fill             <= 3'd0;
       stream_pos[0]    <= 12'd0;
@@ -295,8 +312,6 @@ module dce_copy_plan
       if (start_chunk) begin
         chunk_active     <= 1'b1;
         chunk_stream     <= rec_stream[0];
-        chunk_dest       <= rec_dest[0];
-        chunk_len        <= rec_decomp_len[0];
         chunk_first_word <= 1'b1;
       end
       if (chunk_end) begin

@@ -29,8 +29,6 @@ module dce_copy_select
   input  logic [11:0]          pass_y_source,
   input  logic                 pass_final,
   input  logic                 pass_first,
-  input  logic [DEST_BITS-1:0] pass_dest,
-  input  logic [16:0]          pass_decomp_len,
   input  logic                 pass_end,
   input  logic [3:0]           pass_end_error,
   input  logic                 pass_end_empty,
@@ -46,8 +44,6 @@ module dce_copy_select
   output logic [63:0]          sel_lit,
   output logic                 sel_final,
   output logic                 sel_first,
-  output logic [DEST_BITS-1:0] sel_dest,
-  output logic [16:0]          sel_decomp_len,
   output logic                 sel_end,
   output logic [3:0]           sel_end_error,
   output logic                 sel_end_empty,
@@ -57,7 +53,13 @@ module dce_copy_select
   output logic [1:0]           sel_macro [4],
   output logic [7:0]           sel_addr  [4],
   output logic                 sel_copy,
-  output logic [1:0]           sel_copy_slot
+  output logic [1:0]           sel_copy_slot,
+
+  // Reads of the next pass that may issue one pass early
+  output logic                 next_valid,
+  output logic [3:0]           next_read,
+  output logic [1:0]           next_macro [4],
+  output logic [7:0]           next_addr  [4]
 );
 
   // ---------------------------------------------------------------------------
@@ -72,8 +74,11 @@ module dce_copy_select
   localparam int R = RECENT_BYTES;
 
   logic take;
+  logic move;
 
-  assign pass_ready = !sel_valid | sel_done;
+  // Passes enter the next register, then the select register
+  assign move       = !sel_valid | sel_done;
+  assign pass_ready = !next_valid | move;
   assign take       = advance & pass_valid & pass_ready;
 
   // ---------------------------------------------------------------------------
@@ -264,38 +269,94 @@ module dce_copy_select
   assign words[2] = y_word;
   assign words[3] = y_word + 9'd1;
 
+  // A segment at least 16 bytes beyond the register depth reads only words
+  // that an earlier pass of the stream could read in the same cycle, so its
+  // reads may issue while the pass waits in the next register.
+  logic x_early;
+  logic y_early;
+
+  assign x_early = (pass_x_offset >= 13'(R + 16));
+  assign y_early = (pass_y_offset >= 13'(R + 16));
+
+  logic [6:0]  next_code [8];
+  logic        next_stream;
+  logic [11:0] next_pos;
+  logic [5:0]  next_slot;
+  logic [3:0]  next_stop;
+  logic [63:0] next_lit;
+  logic        next_final;
+  logic        next_first;
+  logic        next_end;
+  logic [3:0]  next_end_error;
+  logic        next_end_empty;
+  logic [3:0]  next_late;
+  logic        next_copy;
+  logic [1:0]  next_copy_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sel_valid <= 1'b0;
-    end else if (advance & pass_ready) begin
-      sel_valid <= pass_valid;
+      next_valid <= 1'b0;
+      sel_valid  <= 1'b0;
+    end else if (advance) begin
+      if (pass_ready) begin
+        next_valid <= pass_valid;
+      end
+      if (move) begin
+        sel_valid <= next_valid;
+      end
     end
   end
 
+  // Next register
   always_ff @(posedge clk) begin
     if (take) begin
       for (int i = 0; i < 8; i++) begin
-        sel_code[i] <= code[i];
+        next_code[i] <= code[i];
       end
-      sel_stream     <= pass_stream;
-      sel_pos        <= pass_pos;
-      sel_slot       <= pass_slot;
-      sel_stop       <= pass_stop;
-      sel_lit        <= pass_lit;
-      sel_final      <= pass_final;
-      sel_first      <= pass_first;
-      sel_dest       <= pass_dest;
-      sel_decomp_len <= pass_decomp_len;
-      sel_end        <= pass_end;
-      sel_end_error  <= pass_end_error;
-      sel_end_empty  <= pass_end_empty;
-      sel_read       <= {y_high, y_hist, x_high, x_hist & !reuse};
+      next_stream    <= pass_stream;
+      next_pos       <= pass_pos;
+      next_slot      <= pass_slot;
+      next_stop      <= pass_stop;
+      next_lit       <= pass_lit;
+      next_final     <= pass_final;
+      next_first     <= pass_first;
+      next_end       <= pass_end;
+      next_end_error <= pass_end_error;
+      next_end_empty <= pass_end_empty;
+      next_read      <= {y_high & y_early, y_hist & y_early, x_high & x_early, x_hist & !reuse & x_early};
+      next_late      <= {y_high & !y_early, y_hist & !y_early, x_high & !x_early, x_hist & !reuse & !x_early};
       for (int k = 0; k < 4; k++) begin
-        sel_macro[k] <= words[k][1:0];
-        sel_addr[k]  <= {pass_stream, words[k][8:2]};
+        next_macro[k] <= words[k][1:0];
+        next_addr[k]  <= {pass_stream, words[k][8:2]};
       end
-      sel_copy      <= reuse;
-      sel_copy_slot <= last_slot;
+      next_copy      <= reuse;
+      next_copy_slot <= last_slot;
+    end
+  end
+
+  // Select register
+  always_ff @(posedge clk) begin
+    if (advance & move & next_valid) begin
+      for (int i = 0; i < 8; i++) begin
+        sel_code[i] <= next_code[i];
+      end
+      sel_stream    <= next_stream;
+      sel_pos       <= next_pos;
+      sel_slot      <= next_slot;
+      sel_stop      <= next_stop;
+      sel_lit       <= next_lit;
+      sel_final     <= next_final;
+      sel_first     <= next_first;
+      sel_end       <= next_end;
+      sel_end_error <= next_end_error;
+      sel_end_empty <= next_end_empty;
+      sel_read      <= next_read | next_late;
+      for (int k = 0; k < 4; k++) begin
+        sel_macro[k] <= next_macro[k];
+        sel_addr[k]  <= next_addr[k];
+      end
+      sel_copy      <= next_copy;
+      sel_copy_slot <= next_copy_slot;
     end
   end
 

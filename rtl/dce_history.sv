@@ -19,6 +19,12 @@ module dce_history
   input  logic [1:0]  sel_copy_slot,
   output logic        sel_done,
 
+  // Early reads of the next pass
+  input  logic        next_valid,
+  input  logic [3:0]  next_read,
+  input  logic [1:0]  next_macro [4],
+  input  logic [7:0]  next_addr  [4],
+
   // Word completed by the last output word
   input  logic        write_valid,
   input  logic [1:0]  write_macro,
@@ -56,6 +62,13 @@ module dce_history
   logic       started;
   logic [3:0] waiting;
   logic [3:0] granted;
+  logic [3:0] head_macro;
+  logic [7:0] head_addr [4];
+  logic [3:0] next_issued;
+  logic [3:0] next_waiting;
+  logic [3:0] next_granted;
+  logic [3:0] early_macro;
+  logic [7:0] early_addr [4];
   logic [3:0] read_macro;
   logic [7:0] read_addr [4];
   logic       forced;
@@ -64,24 +77,40 @@ module dce_history
   assign forced       = queue_valid[DEPTH-1];
   assign forced_macro = queue_macro[DEPTH-1];
   assign waiting      = sel_valid ? (sel_read & ~issued) : 4'b0000;
+  assign next_waiting = next_valid ? (next_read & ~next_issued) : 4'b0000;
 
+  // The pass in the select register first, then early reads of the next one
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      read_macro[m] = 1'b0;
-      read_addr[m]  = 8'd0;
+      head_macro[m]  = 1'b0;
+      head_addr[m]   = 8'd0;
+      early_macro[m] = 1'b0;
+      early_addr[m]  = 8'd0;
       for (int k = 3; k >= 0; k--) begin
         if (waiting[k] && sel_macro[k] == 2'(m)) begin
-          read_macro[m] = 1'b1;
-          read_addr[m]  = sel_addr[k];
+          head_macro[m] = 1'b1;
+          head_addr[m]  = sel_addr[k];
+        end
+        if (next_waiting[k] && next_macro[k] == 2'(m)) begin
+          early_macro[m] = 1'b1;
+          early_addr[m]  = next_addr[k];
         end
       end
       if (forced && forced_macro == 2'(m)) begin
-        read_macro[m] = 1'b0;
+        head_macro[m]  = 1'b0;
+        early_macro[m] = 1'b0;
       end
+      if (head_macro[m]) begin
+        early_macro[m] = 1'b0;
+      end
+      read_macro[m] = head_macro[m] | early_macro[m];
+      read_addr[m]  = head_macro[m] ? head_addr[m] : early_addr[m];
     end
 
     for (int k = 0; k < 4; k++) begin
-      granted[k] = waiting[k] & read_macro[sel_macro[k]] & (sel_addr[k] == read_addr[sel_macro[k]]);
+      granted[k]      = waiting[k] & head_macro[sel_macro[k]] & (sel_addr[k] == head_addr[sel_macro[k]]);
+      next_granted[k] = next_waiting[k] & early_macro[next_macro[k]]
+                      & (next_addr[k] == early_addr[next_macro[k]]);
     end
   end
 
@@ -186,36 +215,63 @@ module dce_history
   // Read words
   // ---------------------------------------------------------------------------
 
-  logic [3:0] load;
-  logic [1:0] load_macro [4];
-  logic       copy;
-  logic [1:0] copy_slot;
+  logic [3:0]  load;
+  logic [1:0]  load_macro [4];
+  logic [3:0]  early_load;
+  logic [1:0]  early_load_macro [4];
+  logic [63:0] early_word [4];
+  logic [3:0]  early_move;
+  logic        copy;
+  logic [1:0]  copy_slot;
+  logic        move;
+
+  // The next pass moves up with the reads it has already issued
+  assign move = !sel_valid | sel_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issued  <= 4'b0000;
-      started <= 1'b0;
-      load    <= 4'b0000;
-      copy    <= 1'b0;
+      issued      <= 4'b0000;
+      next_issued <= 4'b0000;
+      started     <= 1'b0;
+      load        <= 4'b0000;
+      early_load  <= 4'b0000;
+      early_move  <= 4'b0000;
+      copy        <= 1'b0;
     end else if (advance) begin
-      if (sel_done) begin
-        issued  <= 4'b0000;
-        started <= 1'b0;
+      if (move) begin
+        issued      <= next_issued | next_granted;
+        next_issued <= 4'b0000;
+        started     <= 1'b0;
       end else begin
-        issued  <= issued | granted;
-        started <= sel_valid;
+        issued      <= issued | granted;
+        next_issued <= next_issued | next_granted;
+        started     <= sel_valid;
       end
-      load <= granted;
-      copy <= sel_valid & !started & sel_copy;
+      load       <= granted;
+      early_load <= next_granted;
+      early_move <= (sel_valid & !started) ? issued : 4'b0000;
+      copy       <= sel_valid & !started & sel_copy;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int k = 0; k < 4; k++) begin
-        load_macro[k] <= sel_macro[k];
+        load_macro[k]       <= sel_macro[k];
+        early_load_macro[k] <= next_macro[k];
       end
       copy_slot <= sel_copy_slot;
+    end
+  end
+
+  // Early words are held until their pass has spent a cycle in the select register
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int k = 0; k < 4; k++) begin
+        if (early_load[k]) begin
+          early_word[k] <= macro_rdata[early_load_macro[k]];
+        end
+      end
     end
   end
 
@@ -226,6 +282,9 @@ module dce_history
         hist_word[0] <= hist_word[copy_slot];
       end
       for (int k = 0; k < 4; k++) begin
+        if (early_move[k]) begin
+          hist_word[k] <= early_word[k];
+        end
         if (load[k]) begin
           hist_word[k] <= macro_rdata[load_macro[k]];
         end

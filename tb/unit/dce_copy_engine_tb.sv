@@ -105,6 +105,7 @@ module dce_copy_engine_tb;
   int cmd_gap_pct   = 0;
   int lit_short_pct = 0;
   int ready_low_pct = 0;
+  int lit_shown     = 0;
 
   task automatic push_cmd(int kind, int stream, longint dest, int len, int reset,
                           int lit, int match, int offset, int error);
@@ -134,10 +135,12 @@ module dce_copy_engine_tb;
       cmd_offset     = 13'(q_offset[0]);
       cmd_error      = 4'(q_error[0]);
     end
+    // A slow queue may hold back new bytes, but never hides a byte shown
     shown = (lit_queue.size() < 16) ? lit_queue.size() : 16;
     if (lit_short_pct != 0 && $urandom_range(99) < lit_short_pct) begin
-      shown = $urandom_range(shown);
+      shown = $urandom_range(shown, lit_shown);
     end
+    lit_shown = shown;
     lit_count = 5'(shown);
     lit_data  = '0;
     for (int i = 0; i < 16; i++) begin
@@ -170,6 +173,7 @@ module dce_copy_engine_tb;
       for (int i = 0; i < int'(lit_pop); i++) begin
         void'(lit_queue.pop_front());
       end
+      lit_shown = lit_shown - int'(lit_pop);
     end
   end
 
@@ -514,6 +518,46 @@ module dce_copy_engine_tb;
     end
   endtask
 
+  // Chunk shaped like the top-level workload: literal runs mostly 0 to 15,
+  // matches 4 to 64, half of them at offsets above 64
+  task automatic shaped_chunk(int stream, int target);
+    int bytes;
+    bytes = 0;
+    while (bytes < target) begin
+      int pick;
+      int lit;
+      int match;
+      int offset;
+      pick = $urandom_range(93);
+      if (pick < 30) begin
+        lit = 0;
+      end else if (pick < 90) begin
+        lit = $urandom_range(15, 1);
+      end else begin
+        lit = $urandom_range(120, 16);
+      end
+      match = ($urandom_range(84) < 80) ? $urandom_range(32, 4) : $urandom_range(64, 33);
+      pick  = $urandom_range(99);
+      if (pick < 10) begin
+        offset = pick_offset(stream, bytes + lit, 1, 7);
+      end else if (pick < 50) begin
+        offset = pick_offset(stream, bytes + lit, 8, 64);
+      end else begin
+        offset = pick_offset(stream, bytes + lit, 65, 4096);
+      end
+      if (offset == 0) begin
+        offset = pick_offset(stream, bytes + lit, 1, 4096);
+      end
+      if (offset == 0) begin
+        match = 0;
+      end
+      add_seq(lit, match, offset);
+      bytes += lit + match;
+    end
+    add_seq($urandom_range(15), 0, 0);
+    emit_chunk(stream, -1, 0, 0);
+  endtask
+
   int last_read_stalls   = 0;
   int last_forced_writes = 0;
 
@@ -552,6 +596,7 @@ module dce_copy_engine_tb;
     q_offset.delete();
     q_error.delete();
     lit_queue.delete();
+    lit_shown = 0;
     exp_stream.delete();
     exp_dest.delete();
     exp_len.delete();
@@ -775,8 +820,9 @@ module dce_copy_engine_tb;
     wait_done(name);
   endtask
 
-  // Sustained history-heavy traffic, stall count over the whole run
-  task automatic measure(string name, int chunks, int off_low);
+  // Sustained traffic, stall count over the whole run. Shape 0 is
+  // history-heavy, shape 1 follows the top-level workload.
+  task automatic measure(string name, int chunks, int off_low, int shape);
     int start_cycle;
     int start_words;
     int start_reads;
@@ -791,7 +837,11 @@ module dce_copy_engine_tb;
     fill_stream(1, 4200);
     wait_done("measure fill");
     for (int k = 0; k < chunks; k++) begin
-      random_chunk(k % 2, 60, 0, 8, 4, 32, off_low, 4096);
+      if (shape == 0) begin
+        random_chunk(k % 2, 60, 0, 8, 4, 32, off_low, 4096);
+      end else begin
+        shaped_chunk(k % 2, 64 * $urandom_range(64, 8));
+      end
     end
     start_cycle  = cycle;
     start_words  = words_seen;
@@ -852,7 +902,9 @@ module dce_copy_engine_tb;
     ready_low_pct = 0;
 
     do_reset();
-    measure("history-heavy", 60, 41);
+    measure("history-heavy", 60, 41, 0);
+    do_reset();
+    measure("workload-shaped", 40, 1, 1);
 
     if (errors == 0) begin
       $display("PASS dce_copy_engine_tb");
