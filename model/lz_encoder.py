@@ -100,6 +100,8 @@ class Shape:
     literals: list = field(default_factory=lambda: [(1, 0, 15)])
     match_lens: list = field(default_factory=lambda: [(1, 4, 32)])
     offsets: list = field(default_factory=lambda: [(1, 1, 4096)])
+    # Least output of a match sequence (literals plus match), 0 for none
+    min_output: int = 0
 
 
 def draw(rng, ranges):
@@ -116,7 +118,8 @@ def draw(rng, ranges):
 WORKLOAD_SHAPE = Shape(
     literals=[(30, 0, 0), (60, 1, 15), (4, 16, 120)],
     match_lens=[(80, 4, 32), (5, 33, 64)],
-    offsets=[(10, 1, 7), (40, 8, 64), (50, 65, 4096)])
+    offsets=[(10, 1, 7), (40, 8, 64), (50, 65, 4096)],
+    min_output=8)
 
 SHORT_SHAPE = Shape(
     literals=[(1, 0, 14)],
@@ -192,8 +195,9 @@ class ChunkBuilder:
         """One match sequence of at most room output bytes, or None."""
         literal_count = draw(self.rng, shape.literals)
         match_len = draw(self.rng, shape.match_lens)
-        if room < MIN_MATCH:
+        if room < max(MIN_MATCH, shape.min_output):
             return None
+        match_len = max(match_len, shape.min_output - literal_count)
         if literal_count + MIN_MATCH > room:
             literal_count = self.rng.randint(0, room - MIN_MATCH)
         match_len = min(match_len, room - literal_count)

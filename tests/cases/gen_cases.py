@@ -195,6 +195,8 @@ def case_workload():
     output = total["literal"] + total["recent"] + total["history"]
     case.text = [
         "Workload: eight streams of linked chunks, each D a multiple of 64.",
+        "Every match sequence yields at least 8 output bytes, the specification's "
+        "throughput condition.",
         f"Output bytes from literals {100 * total['literal'] / output:.0f}%, "
         f"from offsets 1 to 64 {100 * total['recent'] / output:.0f}%, "
         f"from offsets above 64 {100 * total['history'] / output:.0f}%.",
