@@ -271,6 +271,22 @@ otherwise. If j is 0 or more, the byte takes the source of byte j of the same
 word. If j lies from -RECENT_BYTES to -1, the byte reads the ring. Otherwise
 it reads history.
 
+The copy engine builds 8 output bytes in every cycle while each of the
+following holds:
+
+* every word holds pieces of at most two records (the continuing one and one
+  new one), which every sequence of at least 8 output bytes ensures;
+* the history words of a pass need at most one address in each macro, or the
+  far ones were read a pass ahead;
+* no read needs the macro of a write at its deadline;
+* the literal queue shows the bytes that the pass needs, and the egress FIFO
+  has room.
+
+The parser's limit of one sequence a cycle sets the same condition from the
+other side, so the specification's throughput of 8 bytes a cycle holds for
+streams whose sequences yield at least 8 output bytes each. Shorter sequences
+are decoded correctly at a lower rate.
+
 2.5 History
 -----------
 
