@@ -250,6 +250,7 @@ module dce_channel
   dce_egress_fifo u_fifo (
     .clk_core       (clk_core),
     .rst_core_n     (rst_fifo_core_n),
+    .rst_check_n    (rst_core_n),
     .clk_pcie       (clk_pcie),
     .rst_pcie_n     (rst_fifo_pcie_n),
     .out_valid      (out_valid),
@@ -288,6 +289,7 @@ module dce_channel
   logic [1:0][15:0] stream_chunks;
   logic [1:0][15:0] stream_errors;
   logic [1:0][3:0]  stream_error_code;
+  logic [1:0]       stop_shown;
 
   for (genvar s = 0; s < 2; s++) begin : g_status
 
@@ -348,6 +350,18 @@ module dce_channel
       end
     end
 
+    // The parser may stop a stream some cycles before it reports the header's
+    // code, so STOPPED is shown only once the code is in place.
+    always_ff @(posedge clk_core) begin
+      if (!rst_status_n) begin
+        stop_shown[s] <= 1'b0;
+      end else if (!stopped[s]) begin
+        stop_shown[s] <= 1'b0;
+      end else if (header_failed) begin
+        stop_shown[s] <= 1'b1;
+      end
+    end
+
     in_flight_bounded : assert property (
       @(posedge clk_core) disable iff (!rst_status_n)
       !(started && (in_flight == 4'd15) && !finished)
@@ -376,7 +390,7 @@ module dce_channel
   // The held fields have been stable for the synchroniser's two cycles at
   // least when the request is seen open, so they are read directly.
   assign status_word = {6'b0, line_number[hs_stream], 8'b0, stream_error_code[hs_stream],
-                        2'b0, busy[hs_stream], stopped[hs_stream]};
+                        2'b0, busy[hs_stream], stop_shown[hs_stream]};
 
   always_comb begin
     case (hs_index)

@@ -117,6 +117,7 @@ module dce_egress_fifo_tb;
   dce_egress_fifo u_fifo (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .rst_check_n    (rst_core_n),
     .clk_pcie       (clk_pcie),
     .rst_pcie_n     (rst_pcie_n),
     .out_valid      (out_valid),
