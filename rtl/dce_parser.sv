@@ -63,7 +63,8 @@ module dce_parser
     ST_MEXT,
     ST_MSUM,
     ST_END,
-    ST_DISCARD
+    ST_DISCARD,
+    ST_HELD
   } state_t;
 
   function automatic logic [16:0] saturate(input logic [17:0] value);
@@ -82,6 +83,7 @@ module dce_parser
   logic [16:0]              lit_left;
   logic [3:0]               match_nibble;
   logic [15:0]              match_offset;
+  logic [4:0]               held_lits;
   logic [3:0]               end_code;
 
   logic [16:0]              ext_total;
@@ -96,6 +98,7 @@ module dce_parser
   logic [1:0]               busy_q;
 
   logic                     stage_cmd_valid;
+  logic                     stage_cmd_hold;
   logic [ENTRY_BITS-1:0]    stage_cmd_entry;
   logic                     queue_cmd_valid;
   logic [ENTRY_BITS-1:0]    queue_cmd_entry;
@@ -398,16 +401,40 @@ module dce_parser
 
   // A split waits for room for all of its bytes rather than pushing fewer,
   // because every extra command costs the copy engine a cycle
-  logic [4:0] split_lits;
-  logic [4:0] split_body;
-  logic [4:0] split_first;
-  logic       split_room;
+  logic [4:0]  split_lits;
+  logic [4:0]  split_body;
+  logic [4:0]  split_first;
+  logic        split_room;
+  logic        split_ok;
+  logic [2:0]  tail_need;
+  logic [5:0]  lit_spare;
 
-  assign split_lits  = lit_left < 17'd16 ? lit_left[4:0] : 5'd16;
+  // The copy engine builds a word from at most two records, so a piece
+  // inside the body carries at least 8 literals and waits for the next line
+  // rather than push fewer. It also leaves 4 - nibble literals to the match
+  // when the match is under 8 bytes, so that the last piece has 8 bytes.
+  assign tail_need = match_nibble < 4'd4 ? 3'(3'd4 - match_nibble[2:0]) : 3'd0;
+  assign lit_spare = {1'b0, lit_left[4:0]} - 6'(tail_need);
+
+  always_comb begin
+    if (lit_left[16:5] != 12'd0 || (!lit_spare[5] && lit_spare[4])) begin
+      split_lits = 5'd16;
+    end else if (lit_spare[5]) begin
+      split_lits = 5'd0;
+    end else begin
+      split_lits = lit_spare[4:0];
+    end
+  end
+
   assign split_body  = remaining < 17'd16 ? remaining[4:0] : 5'd16;
   assign split_first = split_lits < split_body ? split_lits : split_body;
   assign split_bytes = split_first < window_limit ? split_first : window_limit;
   assign split_room  = lit_space >= 7'(split_bytes);
+
+  // Both tests read the terms of the minimum rather than its result, which
+  // keeps them off the minimum's path
+  assign split_ending = remaining <= 17'(split_lits) && remaining <= 17'(window_limit);
+  assign split_ok     = (split_lits >= 5'd8 && remaining >= 17'd8 && window_limit >= 5'd8) || split_ending;
 
   // Line take after a step of c bytes, for every c, from registers alone
   logic [16:0] take_after;
@@ -420,7 +447,6 @@ module dce_parser
     end
   end
 
-  assign split_ending = remaining == 17'(split_bytes);
   assign split_sum    = pos + 6'(split_bytes);
   assign split_take   = take_after[split_bytes];
 
@@ -468,9 +494,11 @@ module dce_parser
   logic [16:0]     lit_left_next;
   logic [3:0]      match_nibble_next;
   logic [15:0]     match_offset_next;
+  logic [4:0]      held_lits_next;
   logic [3:0]      end_code_next;
   logic            take_cur;
   logic            cmd_push;
+  logic            cmd_hold;
   logic [1:0]      push_kind;
   logic [75:0]     push_payload;
   logic [4:0]      lit_push;
@@ -490,9 +518,11 @@ module dce_parser
     lit_left_next     = lit_left;
     match_nibble_next = match_nibble;
     match_offset_next = match_offset;
+    held_lits_next    = held_lits;
     end_code_next     = end_code;
     take_cur          = 1'b0;
     cmd_push          = 1'b0;
+    cmd_hold          = 1'b0;
     push_kind         = KIND_SEQ;
     push_payload      = '0;
     lit_push          = 5'd0;
@@ -548,6 +578,8 @@ module dce_parser
                 remaining_next = seq_rest;
                 pos_next       = seq_sum;
                 if (seq_nibble == 4'd15) begin
+                  cmd_hold          = 1'b1;
+                  held_lits_next    = seq_push_lits;
                   match_offset_next = offset_value;
                   ext_clear         = 1'b1;
                   state_next        = ST_MEXT;
@@ -578,7 +610,7 @@ module dce_parser
                 state_next = ST_LIT;
               end
             end
-          end else if (cmd_room && split_room && (split_bytes != 5'd0 || remaining == 17'd0)) begin
+          end else if (cmd_room && split_room && split_ok) begin
             lit_push      = split_bytes;
             cmd_push      = split_bytes != 5'd0;
             push_payload  = {59'd0, 12'd0, split_bytes};
@@ -605,7 +637,7 @@ module dce_parser
           if (ext_found) begin
             state_next = state == ST_LEXT ? ST_LSUM : ST_MSUM;
           end else if (remaining == 17'(ext_consumed)) begin
-            state_next    = ST_END;
+            state_next    = state == ST_MEXT && held_lits != 5'd0 ? ST_HELD : ST_END;
             end_code_next = ERR_OVERRUN;
           end
         end
@@ -619,9 +651,18 @@ module dce_parser
         ST_MSUM: begin
           if (cmd_room) begin
             cmd_push      = 1'b1;
-            push_payload  = {29'd0, match_offset[12:0], ext_final, 17'd0};
+            push_payload  = {29'd0, match_offset[12:0], ext_final, 12'd0, held_lits};
             end_code_next = ERR_LAST_MATCH;
             state_next    = remaining == 17'd0 ? ST_END : ST_TOKEN;
+          end
+        end
+
+        // Literals of a match whose extension ran past the body
+        ST_HELD: begin
+          if (cmd_room) begin
+            cmd_push     = 1'b1;
+            push_payload = {59'd0, 12'd0, held_lits};
+            state_next   = ST_END;
           end
         end
 
@@ -669,6 +710,7 @@ module dce_parser
       lit_left     <= 17'd0;
       match_nibble <= 4'd0;
       match_offset <= 16'd0;
+      held_lits    <= 5'd0;
       end_code     <= ERR_NONE;
     end else begin
       state        <= state_next;
@@ -677,6 +719,7 @@ module dce_parser
       lit_left     <= lit_left_next;
       match_nibble <= match_nibble_next;
       match_offset <= match_offset_next;
+      held_lits    <= held_lits_next;
       end_code     <= end_code_next;
       if (head_start) begin
         stream <= head_pick;
@@ -791,12 +834,14 @@ module dce_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_cmd_valid <= 1'b0;
+      stage_cmd_hold  <= 1'b0;
       stage_cmd_entry <= '0;
       stage_lit_count <= 5'd0;
       stage_lit_data  <= '0;
       offset_error    <= 1'b0;
     end else begin
       stage_cmd_valid <= cmd_push;
+      stage_cmd_hold  <= cmd_hold;
       stage_cmd_entry <= {push_payload, head_start ? head_pick : stream, push_kind};
       stage_lit_count <= lit_push;
       stage_lit_data  <= lit_bytes;
@@ -812,7 +857,10 @@ module dce_parser
     end
   end
 
-  assign stage_cmd_push = stage_cmd_valid && !(offset_error && stage_lit_count == 5'd0);
+  // The literals of a sequence with a match extension go to the literal
+  // queue at once, but its command waits for the match length, so that the
+  // sequence stays one record. With a bad offset the literals go out alone.
+  assign stage_cmd_push = stage_cmd_valid && (offset_error ? stage_lit_count != 5'd0 : !stage_cmd_hold);
 
   // A command waits one more cycle, because its literals reach the head of
   // the literal queue one cycle after their write

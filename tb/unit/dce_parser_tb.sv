@@ -126,6 +126,7 @@ module dce_parser_tb;
   int  budget_cap;
   int  control_pop_percent;
   int  spurious_restart_percent;
+  bit  fill_pipelined;
 
   // ---------------------------------------------------------------------------
   // Encoder
@@ -213,6 +214,33 @@ module dce_parser_tb;
       put_sequence(lits, match, random_offset(), 1'b0);
     end
     put_sequence($urandom_range(0, 40), $urandom_range(0, 15), 0, 1'b1);
+  endfunction
+
+  // Workload mix of the whole-engine cases: every match sequence yields at
+  // least 8 output bytes
+  function automatic void put_workload(int output_bytes);
+    int lits;
+    int match;
+    int pick;
+    int produced;
+    produced = 0;
+    while (produced < output_bytes) begin
+      pick = $urandom_range(0, 93);
+      if (pick < 30) begin
+        lits = 0;
+      end else if (pick < 90) begin
+        lits = $urandom_range(1, 15);
+      end else begin
+        lits = $urandom_range(16, 120);
+      end
+      match = $urandom_range(0, 84) < 80 ? $urandom_range(4, 32) : $urandom_range(33, 64);
+      if (match < 8 - lits) begin
+        match = 8 - lits;
+      end
+      put_sequence(lits, match, random_offset(), 1'b0);
+      produced += lits + match;
+    end
+    put_sequence($urandom_range(0, 15), 0, 0, 1'b1);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -435,6 +463,8 @@ module dce_parser_tb;
   logic [1:0] ready_before;
   int fill_stream;
   int fill_wait;
+  int fill_due [2];
+  int fill_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -445,6 +475,8 @@ module dce_parser_tb;
       last_started = -1;
       fill_stream  = -1;
       fill_wait    = 0;
+      fill_due     = '{-1, -1};
+      fill_last    = -4;
     end else begin
       logic [1:0] empty;
       for (int s = 0; s < 2; s++) begin
@@ -464,27 +496,48 @@ module dce_parser_tb;
       skipping_before <= dut.skipping;
       ready_before    <= dut.line_ready;
 
-      // One line fills at a time, as a channel receives 16 bytes a cycle
-      if (fill_stream >= 0) begin
-        if (fill_wait > 1) begin
-          fill_wait--;
-        end else begin
-          for (int i = 0; i < LINE_BYTES; i++) begin
-            line_data[fill_stream][8*i +: 8] <= stream_bytes[fill_stream][LINE_BYTES * next_line[fill_stream] + i];
+      // A refill starts when the take reaches dispatch and overlaps with
+      // the other stream's, and lines arrive at most one every 4 cycles
+      if (fill_pipelined) begin
+        for (int s = 0; s < 2; s++) begin
+          if (fill_due[s] >= 0 && cycle >= fill_due[s]) begin
+            for (int i = 0; i < LINE_BYTES; i++) begin
+              line_data[s][8*i +: 8] <= stream_bytes[s][LINE_BYTES * next_line[s] + i];
+            end
+            line_valid[s] <= 1'b1;
+            next_line[s]  <= next_line[s] + 1;
+            fill_due[s]    = -1;
+          end else if (fill_due[s] < 0 && empty[s] && next_line[s] < line_total(s)) begin
+            fill_due[s] = cycle + $urandom_range(fill_cycles_min, fill_cycles_max);
+            if (fill_due[s] < fill_last + 4) begin
+              fill_due[s] = fill_last + 4;
+            end
+            fill_last = fill_due[s];
           end
-          line_valid[fill_stream] <= 1'b1;
-          next_line[fill_stream]  <= next_line[fill_stream] + 1;
-          fill_stream = -1;
         end
       end else begin
-        int first;
-        first = $urandom_range(0, 1);
-        for (int k = 0; k < 2; k++) begin
-          int s;
-          s = (first + k) % 2;
-          if (fill_stream < 0 && empty[s] && next_line[s] < line_total(s)) begin
-            fill_stream = s;
-            fill_wait   = $urandom_range(fill_cycles_min, fill_cycles_max);
+        // One line fills at a time, as a channel receives 16 bytes a cycle
+        if (fill_stream >= 0) begin
+          if (fill_wait > 1) begin
+            fill_wait--;
+          end else begin
+            for (int i = 0; i < LINE_BYTES; i++) begin
+              line_data[fill_stream][8*i +: 8] <= stream_bytes[fill_stream][LINE_BYTES * next_line[fill_stream] + i];
+            end
+            line_valid[fill_stream] <= 1'b1;
+            next_line[fill_stream]  <= next_line[fill_stream] + 1;
+            fill_stream = -1;
+          end
+        end else begin
+          int first;
+          first = $urandom_range(0, 1);
+          for (int k = 0; k < 2; k++) begin
+            int s;
+            s = (first + k) % 2;
+            if (fill_stream < 0 && empty[s] && next_line[s] < line_total(s)) begin
+              fill_stream = s;
+              fill_wait   = $urandom_range(fill_cycles_min, fill_cycles_max);
+            end
           end
         end
       end
@@ -561,6 +614,18 @@ module dce_parser_tb;
   longint     stat_pushed;
   longint     stat_room_stall;
   longint     stat_busy_cycles;
+  longint     stat_short_pieces;
+  longint     stat_words;
+  longint     stat_split_words;
+
+  // Commands of the open sequence: output, short pieces, last piece short
+  int         piece_total;
+  int         piece_short;
+  bit         piece_last_short;
+
+  // Output words of the open chunk and the records that each one touches
+  int         word_fill;
+  int         word_records;
 
   always @* begin
     int room;
@@ -597,6 +662,57 @@ module dce_parser_tb;
     lit_pop   = 4'(ce_lit_take);
   end
 
+  // A sequence's commands run up to the one with its match, or up to END.
+  // Pieces under 8 bytes of a sequence of 8 bytes or more are counted,
+  // except the chunk's final literals just before END.
+  function automatic void close_pieces(bit at_end);
+    if (piece_total >= 8) begin
+      stat_short_pieces += longint'(piece_short - int'(at_end && piece_last_short));
+    end
+    piece_total      = 0;
+    piece_short      = 0;
+    piece_last_short = 1'b0;
+  endfunction
+
+  // The copy engine fills a word from the continuing record and at most one
+  // new record in one pass, so a word of three records or more costs two
+  function automatic void count_words(int bytes);
+    int left;
+    int take;
+    left = bytes;
+    while (left > 0) begin
+      word_records++;
+      take = 8 - word_fill < left ? 8 - word_fill : left;
+      word_fill += take;
+      left      -= take;
+      if (word_fill == 8) begin
+        close_word();
+      end
+    end
+  endfunction
+
+  function automatic void close_word();
+    if (word_fill > 0) begin
+      stat_words++;
+      if (word_records >= 3) begin
+        stat_split_words++;
+      end
+    end
+    word_fill    = 0;
+    word_records = 0;
+  endfunction
+
+  function automatic void count_piece(int bytes, bit with_match);
+    piece_total     += bytes;
+    piece_last_short = bytes < 8;
+    if (bytes < 8) begin
+      piece_short++;
+    end
+    if (with_match) begin
+      close_pieces(1'b0);
+    end
+  endfunction
+
   function automatic void check_event(int s, event_t got);
     event_t want;
     if (expected[s].size() == 0) begin
@@ -620,6 +736,11 @@ module dce_parser_tb;
       ce_control_ok   <= 1'b0;
       ce_stream       = 1'b0;
       ce_control_wait = 0;
+      piece_total      = 0;
+      piece_short      = 0;
+      piece_last_short = 1'b0;
+      word_fill        = 0;
+      word_records     = 0;
     end else begin
       int budget;
       int lits_done;
@@ -670,7 +791,12 @@ module dce_parser_tb;
         stat_commands++;
         case (cmd_kind)
           2'd0: begin
-            ce_stream = cmd_stream;
+            ce_stream        = cmd_stream;
+            piece_total      = 0;
+            piece_short      = 0;
+            piece_last_short = 1'b0;
+            word_fill        = 0;
+            word_records     = 0;
             check_event(int'(cmd_stream), make_event(EV_START, cmd_dest, int'(cmd_decomp_len), int'(cmd_hist_reset)));
             if (stat_first < 0) begin
               stat_first = longint'(cycle);
@@ -681,6 +807,8 @@ module dce_parser_tb;
             if (cmd_match_len != 17'd0) begin
               check_event(int'(ce_stream), make_event(EV_MATCH, '0, int'(cmd_match_len), int'(cmd_offset)));
             end
+            count_piece(int'(cmd_lit_len) + int'(cmd_match_len), cmd_match_len != 17'd0);
+            count_words(int'(cmd_lit_len) + int'(cmd_match_len));
             lits_done  = 0;
             match_done = 0;
           end
@@ -691,6 +819,8 @@ module dce_parser_tb;
             end
             check_event(int'(cmd_stream), make_event(EV_END, '0, int'(cmd_error), 0));
             stat_last = longint'(cycle);
+            close_pieces(1'b1);
+            close_word();
           end
           default: begin
             $error("command kind %0d", cmd_kind);
@@ -836,6 +966,9 @@ module dce_parser_tb;
     stat_pushed    = 0;
     stat_room_stall  = 0;
     stat_busy_cycles = 0;
+    stat_short_pieces = 0;
+    stat_words        = 0;
+    stat_split_words  = 0;
     rst_n = 1'b1;
     start_cycle = cycle;
     wait_cycles = 0;
@@ -853,6 +986,10 @@ module dce_parser_tb;
     end
     if (!idle) begin
       $error("%s: parser not idle at the end", name);
+      errors++;
+    end
+    if (stat_short_pieces != 0) begin
+      $error("%s: %0d pieces under 8 bytes inside a chunk, of sequences of 8 bytes or more", name, stat_short_pieces);
       errors++;
     end
     stat_cycles = stat_last - stat_first + 1;
@@ -874,6 +1011,7 @@ module dce_parser_tb;
     budget_cap               = 16;
     control_pop_percent      = 70;
     spurious_restart_percent = 2;
+    fill_pipelined           = 1'b0;
   endtask
 
   task automatic set_full_rate();
@@ -884,6 +1022,7 @@ module dce_parser_tb;
     budget_cap               = 16;
     control_pop_percent      = 100;
     spurious_restart_percent = 0;
+    fill_pipelined           = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1051,10 +1190,22 @@ module dce_parser_tb;
     run("long chunk and line wrap", 2000000);
   endtask
 
-  task automatic scenario_throughput(string name, bit realistic, int budget);
+  task automatic report_rates();
     real out_rate;
     real seq_rate;
     real lit_rate;
+    out_rate = real'(stat_out_bytes) / real'(stat_cycles);
+    seq_rate = real'(stat_seqs) / real'(stat_cycles);
+    lit_rate = real'(stat_lit_bytes) / real'(stat_cycles);
+    $display("  %0d cycles: %.3f output bytes, %.3f commands, %.3f sequences, %.3f literal bytes a cycle, %0d cycles without a command",
+             stat_cycles, out_rate, real'(stat_commands) / real'(stat_cycles), seq_rate, lit_rate, stat_starved);
+    $display("  parser: %0d sequences in %0d working cycles, %.3f cycles a sequence, %0d cycles waiting for room or input",
+             stat_pushed, stat_busy_cycles, real'(stat_busy_cycles) / real'(stat_pushed), stat_room_stall);
+    $display("  short pieces inside chunks: %0d, words from three records or more: %0d of %0d",
+             stat_short_pieces, stat_split_words, stat_words);
+  endtask
+
+  task automatic scenario_throughput(string name, bit realistic, int budget);
     clear_scenario();
     set_full_rate();
     budget_min = budget;
@@ -1070,13 +1221,27 @@ module dce_parser_tb;
       add_good(i % 2, body.size());
     end
     run(name, 2000000);
-    out_rate = real'(stat_out_bytes) / real'(stat_cycles);
-    seq_rate = real'(stat_seqs) / real'(stat_cycles);
-    lit_rate = real'(stat_lit_bytes) / real'(stat_cycles);
-    $display("  %0d cycles: %.3f output bytes, %.3f commands, %.3f sequences, %.3f literal bytes a cycle, %0d cycles without a command",
-             stat_cycles, out_rate, real'(stat_commands) / real'(stat_cycles), seq_rate, lit_rate, stat_starved);
-    $display("  parser: %0d sequences in %0d working cycles, %.3f cycles a sequence, %0d cycles waiting for room or input",
-             stat_pushed, stat_busy_cycles, real'(stat_busy_cycles) / real'(stat_pushed), stat_room_stall);
+    report_rates();
+  endtask
+
+  // Workload mix with lines that arrive 9 to 13 cycles after the take, as
+  // from dispatch
+  task automatic scenario_workload(string name, int budget);
+    clear_scenario();
+    set_full_rate();
+    fill_pipelined  = 1'b1;
+    fill_cycles_min = 8;
+    fill_cycles_max = 12;
+    budget_min      = budget;
+    budget_max      = budget;
+    budget_cap      = budget > 16 ? budget : 16;
+    for (int i = 0; i < 24; i++) begin
+      body.delete();
+      put_workload(64 * $urandom_range(8, 64));
+      add_good(i % 2, body.size());
+    end
+    run(name, 2000000);
+    report_rates();
   endtask
 
   initial begin
@@ -1098,6 +1263,8 @@ module dce_parser_tb;
     scenario_throughput("throughput, realistic", 1'b1, 8);
     scenario_throughput("throughput, all shapes", 1'b0, 8);
     scenario_throughput("parser rate, realistic", 1'b1, 64);
+    scenario_workload("throughput, workload", 8);
+    scenario_workload("parser rate, workload", 64);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
