@@ -132,7 +132,6 @@ module dce_dispatch
   logic [NUM_CHANNELS-1:0]      read_local;
   logic [NUM_CHANNELS-1:0]      read_group;
   logic [NUM_CHANNELS-1:0][6:0] read_line_addr;
-  logic [NUM_CHANNELS-1:0]      last_local;
 
   logic [NUM_CHANNELS-1:0]      line_done;
   logic [NUM_CHANNELS-1:0]      start;
@@ -154,10 +153,12 @@ module dce_dispatch
 
   // A channel picks its next line in the cycle of the last quarter, so lines
   // follow without a gap. Both streams ready take turns.
+  logic [NUM_STREAMS-1:0] release_step;
+
   always_comb begin
     for (int n = 0; n < NUM_CHANNELS; n++) begin
       line_done[n]      = read_valid[n] & (read_count[n] == 2'd3);
-      start_local[n]    = ready[2*n+1] & (~ready[2*n] | ~last_local[n]);
+      start_local[n]    = ready[2*n+1] & (~ready[2*n] | ~read_local[n]);
       start[n]          = (~read_valid[n] | line_done[n])
                         & (ready[2*n] | ready[2*n+1])
                         & ch_gate_open[n]
@@ -169,6 +170,9 @@ module dce_dispatch
       next_line_addr[n] = start[n] ? {start_stream[n], start_line[n][SLOT_BITS-1:1]}
                                    : read_line_addr[n];
     end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      release_step[s] = line_done[s/2] & (read_local[s/2] == 1'(s % 2));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -179,7 +183,6 @@ module dce_dispatch
       read_local     <= '0;
       read_group     <= '0;
       read_line_addr <= '0;
-      last_local     <= '0;
       sent           <= '0;
       release_bin    <= '0;
       release_gray   <= '0;
@@ -192,14 +195,15 @@ module dce_dispatch
         if (start[n]) begin
           read_count[n] <= 2'd0;
           read_local[n] <= start_local[n];
-          last_local[n] <= start_local[n];
           sent[start_stream[n]] <= sent[start_stream[n]] + 1'b1;
         end else if (read_valid[n]) begin
           read_count[n] <= read_count[n] + 1'b1;
         end
-        if (line_done[n]) begin
-          release_bin[{2'(n), read_local[n]}]  <= release_bin[{2'(n), read_local[n]}] + 1'b1;
-          release_gray[{2'(n), read_local[n]}] <= to_gray(release_bin[{2'(n), read_local[n]}] + 1'b1);
+      end
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        if (release_step[s]) begin
+          release_bin[s]  <= release_bin[s] + 1'b1;
+          release_gray[s] <= to_gray(release_bin[s] + 1'b1);
         end
       end
     end
@@ -211,26 +215,44 @@ module dce_dispatch
 
   // Channel n reads quarter (cycle + n) mod 4, so macro pair p of either
   // group is read in the next cycle only by channel (p - cycle - 1) mod 4.
-  logic [1:0]       next_cycle;
-  logic [15:0][1:0] reader;
-
-  assign next_cycle = cycle + 1'b1;
+  // The phase of the next cycle is kept one-hot, so that each pair selects
+  // its reader with an AND-OR rather than a decode of the counter. An
+  // address loads whenever its reader is busy or has a stream ready, a
+  // superset of the reads that needs no term of the start decision.
+  logic [3:0]      read_phase;
+  logic [3:0]      pair_valid;
+  logic [3:0]      pair_group;
+  logic [3:0]      pair_busy;
+  logic [3:0][6:0] pair_line_addr;
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      reader[i] = 2'((i % 8) / 2) - next_cycle;
+    for (int p = 0; p < 4; p++) begin
+      pair_valid[p]     = 1'b0;
+      pair_group[p]     = 1'b0;
+      pair_busy[p]      = 1'b0;
+      pair_line_addr[p] = '0;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        if (read_phase[(p + 4 - n) % 4]) begin
+          pair_valid[p]     = pair_valid[p] | next_valid[n];
+          pair_group[p]     = pair_group[p] | next_group[n];
+          pair_busy[p]      = pair_busy[p] | read_valid[n] | ready[2*n] | ready[2*n+1];
+          pair_line_addr[p] = pair_line_addr[p] | next_line_addr[n];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_phase    <= 4'b0010;
       rob_read      <= '0;
       rob_read_addr <= '0;
     end else begin
+      read_phase <= {read_phase[2:0], read_phase[3]};
       for (int i = 0; i < 16; i++) begin
-        rob_read[i] <= next_valid[reader[i]] & (next_group[reader[i]] == 1'(i / 8));
-        if (next_valid[reader[i]]) begin
-          rob_read_addr[i] <= next_line_addr[reader[i]];
+        rob_read[i] <= pair_valid[(i % 8) / 2] & (pair_group[(i % 8) / 2] == 1'(i / 8));
+        if (pair_busy[(i % 8) / 2]) begin
+          rob_read_addr[i] <= pair_line_addr[(i % 8) / 2];
         end
       end
     end
@@ -255,7 +277,6 @@ module dce_dispatch
       ch_in_valid   <= '0;
       ch_in_stream  <= '0;
       ch_in_quarter <= '0;
-      ch_in_data    <= '0;
     end else begin
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         data_valid[n]   <= read_valid[n];
@@ -266,8 +287,32 @@ module dce_dispatch
         if (data_valid[n]) begin
           ch_in_stream[n]  <= data_local[n];
           ch_in_quarter[n] <= data_quarter[n];
-          ch_in_data[n]    <= {rob_read_data[{data_group[n], data_quarter[n], 1'b1}],
-                               rob_read_data[{data_group[n], data_quarter[n], 1'b0}]};
+        end
+      end
+    end
+  end
+
+  // The 512 data bits take their reset from a register of their own, one
+  // cycle behind rst_n, so that the wide reset fan-out starts beside them
+  // rather than at the clock control. ch_in_valid is low in that cycle.
+  logic data_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_rst_n <= 1'b0;
+    end else begin
+      data_rst_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!data_rst_n) begin
+      ch_in_data <= '0;
+    end else begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        if (data_valid[n]) begin
+          ch_in_data[n] <= {rob_read_data[{data_group[n], data_quarter[n], 1'b1}],
+                            rob_read_data[{data_group[n], data_quarter[n], 1'b0}]};
         end
       end
     end
@@ -322,60 +367,109 @@ module dce_dispatch
   // Window credit
   // ===========================================================================
 
+  // The port's credit_ready arrives late in the cycle, so it only loads the
+  // output register from a staging register and moves the staging register.
+  // A round-robin search fills the staging register from pending flags that
+  // are registered a cycle ahead. The line field is read from the freed
+  // pointer of the offered stream, so a held message always carries the
+  // latest value.
   pointer_t [NUM_STREAMS-1:0] credit_sent;
   pointer_t [NUM_STREAMS-1:0] credit_base;
+  logic [NUM_STREAMS-1:0]     credit_change;
   logic [NUM_STREAMS-1:0]     credit_pending;
+  logic [NUM_STREAMS-1:0]     credit_after;
+  logic [NUM_STREAMS-1:0]     credit_upper;
+  logic [NUM_STREAMS-1:0]     credit_claim;
   logic [2:0]                 credit_stream;
   pointer_t                   credit_value;
-  logic [2:0]                 credit_last;
-  logic                       credit_taken;
   logic                       credit_free;
+  logic                       credit_load;
   logic                       credit_found;
   logic [2:0]                 credit_pick;
+  logic                       stage_valid;
+  logic [2:0]                 stage_stream;
+  logic                       taken_valid;
+  logic [2:0]                 taken_stream;
+  pointer_t                   taken_value;
 
-  assign credit_taken = credit_valid & credit_ready;
-  assign credit_free  = ~credit_valid | credit_taken;
+  assign credit_free  = ~credit_valid | credit_ready;
+  assign credit_load  = credit_found & (~stage_valid | credit_free);
+  assign credit_value = freed_bin[credit_stream];
   assign credit_data  = {credit_stream, 19'd0, credit_value};
 
-  // The offered stream is left out of the search, since its message is
-  // brought up to date in place until it is taken.
+  // Round-robin search above the last pick
   always_comb begin
-    for (int s = 0; s < NUM_STREAMS; s++) begin
-      credit_base[s]    = (credit_taken && credit_stream == 3'(s)) ? credit_value
-                                                                    : credit_sent[s];
-      credit_pending[s] = (freed_bin[s] != credit_base[s])
-                        & ~(credit_valid & ~credit_taken & (credit_stream == 3'(s)));
+    credit_upper = credit_pending & credit_after;
+    credit_found = |credit_pending;
+    credit_pick  = '0;
+    for (int s = NUM_STREAMS - 1; s >= 0; s--) begin
+      if (credit_pending[s]) begin
+        credit_pick = 3'(s);
+      end
     end
-    credit_found = 1'b0;
-    credit_pick  = credit_last;
-    for (int k = 1; k <= NUM_STREAMS; k++) begin
-      if (!credit_found && credit_pending[3'(credit_last + 3'(k))]) begin
-        credit_found = 1'b1;
-        credit_pick  = credit_last + 3'(k);
+    for (int s = NUM_STREAMS - 1; s >= 0; s--) begin
+      if (credit_upper[s]) begin
+        credit_pick = 3'(s);
       end
     end
   end
 
+  // Pending flags. A stream in the staging or output register next cycle
+  // is left out, since its message follows the freed pointer in place.
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      credit_base[s]   = (taken_valid && taken_stream == 3'(s)) ? taken_value
+                                                                 : credit_sent[s];
+      credit_claim[s]  = (credit_valid && credit_stream == 3'(s))
+                       | (stage_valid && stage_stream == 3'(s))
+                       | (credit_load && credit_pick == 3'(s));
+      credit_change[s] = (freed_bin[s] != credit_base[s]) & ~credit_claim[s];
+    end
+  end
+
+  // Taken messages reach the sent pointers a cycle later, and the pending
+  // flags read the recorded value meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_sent   <= '0;
+      credit_sent    <= '0;
+      credit_pending <= '0;
+      taken_valid    <= 1'b0;
+      taken_stream   <= '0;
+      taken_value    <= '0;
+    end else begin
+      credit_pending <= credit_change;
+      taken_valid    <= credit_valid & credit_ready;
+      taken_stream   <= credit_stream;
+      taken_value    <= credit_value;
+      if (taken_valid) begin
+        credit_sent[taken_stream] <= taken_value;
+      end
+    end
+  end
+
+  // Staging and output registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid   <= 1'b0;
+      stage_stream  <= '0;
       credit_valid  <= 1'b0;
       credit_stream <= '0;
-      credit_value  <= '0;
-      credit_last   <= '0;
+      credit_after  <= {{(NUM_STREAMS - 1){1'b1}}, 1'b0};
     end else begin
-      if (credit_taken) begin
-        credit_sent[credit_stream] <= credit_value;
+      if (!stage_valid || credit_free) begin
+        stage_valid  <= credit_found;
+        stage_stream <= credit_pick;
       end
-      if (credit_free) begin
-        credit_valid <= credit_found;
-        if (credit_found) begin
-          credit_stream <= credit_pick;
-          credit_value  <= freed_bin[credit_pick];
-          credit_last   <= credit_pick;
+
+      if (credit_load) begin
+        for (int s = 0; s < NUM_STREAMS; s++) begin
+          credit_after[s] <= (3'(s) > credit_pick);
         end
-      end else begin
-        credit_value <= freed_bin[credit_stream];
+      end
+
+      if (credit_free) begin
+        credit_valid  <= stage_valid;
+        credit_stream <= stage_stream;
       end
     end
   end

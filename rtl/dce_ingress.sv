@@ -86,8 +86,6 @@ module dce_ingress
   logic [2:0]           head_stream;
   logic [PTR_BITS-1:0]  head_line;
   logic                 head_last;
-  logic                 head_legal;
-  logic                 head_aborted;
   logic                 head_dropped;
   logic                 accept;
   logic                 resp_push;
@@ -106,8 +104,6 @@ module dce_ingress
   assign head_stream   = queue_stream[queue_head];
   assign head_line     = queue_line[queue_head];
   assign head_last     = (queue_beats[queue_head] == 8'd0);
-  assign head_legal    = queue_legal[queue_head];
-  assign head_aborted  = queue_aborted[queue_head];
   assign head_dropped  = queue_dropped[queue_head];
 
   assign s_axi_wready  = rst_n & head_valid;
@@ -235,32 +231,33 @@ module dce_ingress
   // Beat judge and reorder write
   // ===========================================================================
 
-  logic [7:0]    head_slot;
-  logic          slot_landed;
-  logic          slot_writing;
-  pointer_t      head_freed;
-  pointer_t      head_offset;
-  logic          in_window;
-  logic          strobes_full;
-
+  // Each queue entry is judged on its own and the head's verdict is chosen
+  // last, so that the head select does not lie ahead of the window compare.
   // The write stage sets its landed bit one cycle late, so a beat to the slot
   // being written counts as landed.
-  assign head_slot    = {head_stream, head_line[SLOT_BITS-1:0]};
-  assign slot_landed  = landed[head_slot];
-  assign slot_writing = rob_write & ({rob_addr, rob_group} == head_slot);
-  assign head_freed   = freed_bin[head_stream];
-  assign head_offset  = head_line - head_freed;
-  assign in_window    = (head_offset[PTR_BITS-1:SLOT_BITS] == '0);
+  logic [QUEUE_DEPTH-1:0][7:0]          entry_slot;
+  pointer_t [QUEUE_DEPTH-1:0]           entry_offset;
+  logic [QUEUE_DEPTH-1:0]               entry_fits;
+  logic                                 strobes_full;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry_slot[i]   = {queue_stream[i], queue_line[i][SLOT_BITS-1:0]};
+      entry_offset[i] = queue_line[i] - freed_bin[queue_stream[i]];
+      entry_fits[i]   = queue_legal[i]
+                      & ~queue_aborted[i]
+                      & (entry_offset[i][PTR_BITS-1:SLOT_BITS] == '0)
+                      & ~landed[entry_slot[i]]
+                      & ~(rob_write & ({rob_addr, rob_group} == entry_slot[i]));
+    end
+  end
+
   assign strobes_full = &s_axi_wstrb;
+  assign accept       = w_take & strobes_full & entry_fits[queue_head];
 
-  assign accept = w_take
-                & head_legal
-                & ~head_aborted
-                & strobes_full
-                & in_window
-                & ~slot_landed
-                & ~slot_writing;
-
+  // The line registers load on every beat taken, and only rob_write waits
+  // for the judgement, so that the window compare does not drive the enable
+  // of all 512 data bits. Nothing reads them while rob_write is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rob_write <= 1'b0;
@@ -269,7 +266,7 @@ module dce_ingress
       rob_data  <= '0;
     end else begin
       rob_write <= accept;
-      if (accept) begin
+      if (w_take) begin
         rob_group <= head_line[0];
         rob_addr  <= {head_stream, head_line[SLOT_BITS-1:1]};
         rob_data  <= s_axi_wdata;

@@ -395,6 +395,84 @@ module dce_window_tb;
   endtask
 
   // ===========================================================================
+  // Credit port rules
+  // ===========================================================================
+
+  // An offered message keeps its stream until taken and carries the freed
+  // pointer that dispatch holds for that stream. A stream with a changed
+  // pointer waits for at most the two messages already staged and one
+  // message of each other stream, so no other stream passes it three times.
+  localparam int CREDIT_WAIT_MESSAGES = NUM_STREAMS + 1;
+
+  logic                                 offer_before;
+  logic [2:0]                           stream_before;
+  int                                   credit_wait [NUM_STREAMS];
+  int                                   passed_by [NUM_STREAMS][NUM_STREAMS];
+  int                                   change_cycle [NUM_STREAMS];
+  int                                   core_cycle = 0;
+  int                                   latency_min = 1000;
+  int                                   latency_max = 0;
+
+  initial begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      credit_wait[s]  = -1;
+      change_cycle[s] = -1;
+      for (int t = 0; t < NUM_STREAMS; t++) passed_by[s][t] = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (!rst_core_n) begin
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        credit_wait[s]  = -1;
+        change_cycle[s] = -1;
+        for (int t = 0; t < NUM_STREAMS; t++) passed_by[s][t] = 0;
+      end
+    end else begin
+      if (offer_before && (credit_valid !== 1'b1 || credit_data[31:29] !== stream_before)) begin
+        fail($sformatf("credit message of stream %0d withdrawn before it was taken", stream_before));
+      end
+      if (credit_valid && credit_data[9:0] !== u_dispatch.freed_bin[credit_data[31:29]]) begin
+        fail($sformatf("stream %0d offered line %0d, freed pointer is %0d", credit_data[31:29],
+                       credit_data[9:0], u_dispatch.freed_bin[credit_data[31:29]]));
+      end
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        bit offered;
+        offered = credit_valid && credit_data[31:29] == 3'(s);
+        if (offered && change_cycle[s] >= 0) begin
+          if (core_cycle - change_cycle[s] < latency_min) latency_min = core_cycle - change_cycle[s];
+          if (core_cycle - change_cycle[s] > latency_max) latency_max = core_cycle - change_cycle[s];
+          change_cycle[s] = -1;
+        end
+        if (offered || u_dispatch.freed_bin[s] == PTR_BITS'(credit_line[s])) begin
+          for (int t = 0; t < NUM_STREAMS; t++) passed_by[s][t] = 0;
+        end
+        if (offered) begin
+          credit_wait[s] = -1;
+        end else if (u_dispatch.freed_bin[s] != PTR_BITS'(credit_line[s])) begin
+          if (credit_wait[s] < 0) credit_wait[s] = 0;
+          if (change_cycle[s] < 0) change_cycle[s] = core_cycle;
+          if (credit_valid && credit_ready) begin
+            credit_wait[s]++;
+            passed_by[s][credit_data[31:29]]++;
+            if (passed_by[s][credit_data[31:29]] > 2) begin
+              fail($sformatf("stream %0d passed three times by stream %0d", s, credit_data[31:29]));
+              passed_by[s][credit_data[31:29]] = 0;
+            end
+          end
+          if (credit_wait[s] > CREDIT_WAIT_MESSAGES) begin
+            fail($sformatf("stream %0d passed over by %0d credit messages", s, credit_wait[s]));
+            credit_wait[s] = -1;
+          end
+        end
+      end
+    end
+    offer_before  <= rst_core_n && credit_valid && !credit_ready;
+    stream_before <= credit_data[31:29];
+  end
+
+  // ===========================================================================
   // Channel input buffers
   // ===========================================================================
 
@@ -752,6 +830,8 @@ module dce_window_tb;
     wait_quiet();
 
     $display("lines delivered %0d, credit messages %0d", lines_delivered, credits_taken);
+    $display("credit latency %0d to %0d core cycles from the freed step in dispatch",
+             latency_min, latency_max);
     if (errors == 0) begin
       $display("PASS dce_window_tb");
     end else begin
