@@ -56,7 +56,11 @@ clock running. The derivation is in the specification, section 3.2. After the
 release, each domain leaves reset within 4 cycles of its own clock.
 
 While a reset is asserted, or while either end of a crossing is still in reset,
-no port behind it accepts a transfer:
+no port behind it accepts a transfer. Each rule below takes effect within two
+cycles of the port's own clock after the reset pin falls, and ends when the
+port's domain leaves reset. The first cycle after a reset ends is the first in
+which the port's ready may be high again, and a transfer offered in it is
+taken.
 
 * s_axi_awready and s_axi_wready are low while clk_pcie's logic or the window
   logic is in reset (core_rst_n or pcie_rst_n).
@@ -237,7 +241,8 @@ of a stream is the number of lines freed since the window last restarted,
 modulo 1,024. After any reset that restarts the windows, F is 0 for every
 stream and the window is lines 0 to 31.
 
-Each time F of a stream changes, a credit message with the new F is offered.
+Each time F of a stream changes, a credit message with the new F is offered,
+at the earliest 3 cycles of clk_core after the change.
 If messages for a stream are not taken, they are merged, and the message
 offered carries the latest F. Streams with a changed F are offered in
 round-robin order. A sender may write any line below F + 32 as soon as it
