@@ -61,7 +61,6 @@ module dce_parser
     ST_LEXT,
     ST_LSUM,
     ST_MEXT,
-    ST_MSUM,
     ST_END,
     ST_DISCARD,
     ST_HELD
@@ -99,6 +98,7 @@ module dce_parser
 
   logic                     stage_cmd_valid;
   logic                     stage_cmd_hold;
+  logic                     stage_cmd_ext;
   logic [ENTRY_BITS-1:0]    stage_cmd_entry;
   logic                     queue_cmd_valid;
   logic [ENTRY_BITS-1:0]    queue_cmd_entry;
@@ -400,25 +400,41 @@ module dce_parser
   assign single_ok   = token[7:4] == 4'd15 && view[1] != 8'hFF && remaining > 17'd2 && (!single_take || next_ready);
 
   // A split waits for room for all of its bytes rather than pushing fewer,
-  // because every extra command costs the copy engine a cycle
+  // because a piece under 8 bytes would cost the copy engine a cycle
   logic [4:0]  split_lits;
   logic [4:0]  split_body;
   logic [4:0]  split_first;
   logic        split_room;
   logic        split_ok;
-  logic [2:0]  tail_need;
+  logic [3:0]  tail_need;
+  logic        split_full;
   logic [5:0]  lit_spare;
 
   // The copy engine builds a word from at most two records, so a piece
   // inside the body carries at least 8 literals and waits for the next line
   // rather than push fewer. It also leaves 4 - nibble literals to the match
   // when the match is under 8 bytes, so that the last piece has 8 bytes.
-  assign tail_need = match_nibble < 4'd4 ? 3'(3'd4 - match_nibble[2:0]) : 3'd0;
+  // Before a match extension it leaves 8, so that the last piece goes out
+  // at once instead of waiting in the queue for the match length.
+  always_comb begin
+    if (match_nibble == 4'd15) begin
+      tail_need = 4'd8;
+    end else if (match_nibble < 4'd4) begin
+      tail_need = 4'd4 - match_nibble;
+    end else begin
+      tail_need = 4'd0;
+    end
+  end
+
   assign lit_spare = {1'b0, lit_left[4:0]} - 6'(tail_need);
+
+  // A long run pushes 8 bytes when 16 have no room, which keeps the literal
+  // queue full and the parser further ahead of the copy engine
+  assign split_full = lit_space >= 7'd16;
 
   always_comb begin
     if (lit_left[16:5] != 12'd0 || (!lit_spare[5] && lit_spare[4])) begin
-      split_lits = 5'd16;
+      split_lits = split_full ? 5'd16 : 5'd8;
     end else if (lit_spare[5]) begin
       split_lits = 5'd0;
     end else begin
@@ -499,6 +515,7 @@ module dce_parser
   logic            take_cur;
   logic            cmd_push;
   logic            cmd_hold;
+  logic            cmd_ext;
   logic [1:0]      push_kind;
   logic [75:0]     push_payload;
   logic [4:0]      lit_push;
@@ -523,6 +540,7 @@ module dce_parser
     take_cur          = 1'b0;
     cmd_push          = 1'b0;
     cmd_hold          = 1'b0;
+    cmd_ext           = 1'b0;
     push_kind         = KIND_SEQ;
     push_payload      = '0;
     lit_push          = 5'd0;
@@ -578,8 +596,8 @@ module dce_parser
                 remaining_next = seq_rest;
                 pos_next       = seq_sum;
                 if (seq_nibble == 4'd15) begin
-                  cmd_hold          = 1'b1;
-                  held_lits_next    = seq_push_lits;
+                  cmd_hold          = seq_push_lits < 5'd8;
+                  held_lits_next    = seq_push_lits < 5'd8 ? seq_push_lits : 5'd0;
                   match_offset_next = offset_value;
                   ext_clear         = 1'b1;
                   state_next        = ST_MEXT;
@@ -628,16 +646,15 @@ module dce_parser
         end
 
         // Length extension bytes
-        ST_LEXT,
-        ST_MEXT: begin
+        ST_LEXT: begin
           ext_step       = 1'b1;
           remaining_next = remaining - 17'(ext_consumed);
           pos_next       = ext_sum;
           take_cur       = ext_take;
           if (ext_found) begin
-            state_next = state == ST_LEXT ? ST_LSUM : ST_MSUM;
+            state_next = ST_LSUM;
           end else if (remaining == 17'(ext_consumed)) begin
-            state_next    = state == ST_MEXT && held_lits != 5'd0 ? ST_HELD : ST_END;
+            state_next    = ST_END;
             end_code_next = ERR_OVERRUN;
           end
         end
@@ -647,13 +664,25 @@ module dce_parser
           state_next    = ST_LIT;
         end
 
-        // Match part of a sequence whose literals were already sent
-        ST_MSUM: begin
+        // The step that finds the last extension byte sends the match, and
+        // the write stage adds its length one cycle after the scan. Every
+        // step waits for command room, which keeps the scan off the stall.
+        ST_MEXT: begin
           if (cmd_room) begin
-            cmd_push      = 1'b1;
-            push_payload  = {29'd0, match_offset[12:0], ext_final, 12'd0, held_lits};
-            end_code_next = ERR_LAST_MATCH;
-            state_next    = remaining == 17'd0 ? ST_END : ST_TOKEN;
+            ext_step       = 1'b1;
+            remaining_next = remaining - 17'(ext_consumed);
+            pos_next       = ext_sum;
+            take_cur       = ext_take;
+            if (ext_found) begin
+              cmd_push      = 1'b1;
+              cmd_ext       = 1'b1;
+              push_payload  = {29'd0, match_offset[12:0], 17'd0, 12'd0, held_lits};
+              end_code_next = ERR_LAST_MATCH;
+              state_next    = remaining == 17'(ext_consumed) ? ST_END : ST_TOKEN;
+            end else if (remaining == 17'(ext_consumed)) begin
+              state_next    = held_lits != 5'd0 ? ST_HELD : ST_END;
+              end_code_next = ERR_OVERRUN;
+            end
           end
         end
 
@@ -835,6 +864,7 @@ module dce_parser
     if (!rst_n) begin
       stage_cmd_valid <= 1'b0;
       stage_cmd_hold  <= 1'b0;
+      stage_cmd_ext   <= 1'b0;
       stage_cmd_entry <= '0;
       stage_lit_count <= 5'd0;
       stage_lit_data  <= '0;
@@ -842,6 +872,7 @@ module dce_parser
     end else begin
       stage_cmd_valid <= cmd_push;
       stage_cmd_hold  <= cmd_hold;
+      stage_cmd_ext   <= cmd_ext;
       stage_cmd_entry <= {push_payload, head_start ? head_pick : stream, push_kind};
       stage_lit_count <= lit_push;
       stage_lit_data  <= lit_bytes;
@@ -854,12 +885,15 @@ module dce_parser
     stage_cmd_final = stage_cmd_entry;
     if (offset_error) begin
       stage_cmd_final[36:20] = 17'd0;
+    end else if (stage_cmd_ext) begin
+      stage_cmd_final[36:20] = ext_final;
     end
   end
 
-  // The literals of a sequence with a match extension go to the literal
-  // queue at once, but its command waits for the match length, so that the
-  // sequence stays one record. With a bad offset the literals go out alone.
+  // A sequence with a match extension and fewer than 8 literals holds its
+  // command for the match length, so that no record is under 8 bytes. Its
+  // literals go to the literal queue at once, and with a bad offset they go
+  // out alone.
   assign stage_cmd_push = stage_cmd_valid && (offset_error ? stage_lit_count != 5'd0 : !stage_cmd_hold);
 
   // A command waits one more cycle, because its literals reach the head of

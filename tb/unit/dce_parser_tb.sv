@@ -609,6 +609,8 @@ module dce_parser_tb;
   longint     stat_seqs;
   longint     stat_commands;
   longint     stat_starved;
+  longint     stat_dry;
+  bit         ce_in_chunk;
   longint     stat_first;
   longint     stat_last;
   longint     stat_pushed;
@@ -736,6 +738,7 @@ module dce_parser_tb;
       ce_control_ok   <= 1'b0;
       ce_stream       = 1'b0;
       ce_control_wait = 0;
+      ce_in_chunk     = 1'b0;
       piece_total      = 0;
       piece_short      = 0;
       piece_last_short = 1'b0;
@@ -787,11 +790,15 @@ module dce_parser_tb;
       if (!cmd_valid && stat_first >= 0) begin
         stat_starved++;
       end
+      if (!cmd_valid && ce_in_chunk) begin
+        stat_dry++;
+      end
       if (ce_pop) begin
         stat_commands++;
         case (cmd_kind)
           2'd0: begin
             ce_stream        = cmd_stream;
+            ce_in_chunk      = 1'b1;
             piece_total      = 0;
             piece_short      = 0;
             piece_last_short = 1'b0;
@@ -819,6 +826,7 @@ module dce_parser_tb;
             end
             check_event(int'(cmd_stream), make_event(EV_END, '0, int'(cmd_error), 0));
             stat_last = longint'(cycle);
+            ce_in_chunk = 1'b0;
             close_pieces(1'b1);
             close_word();
           end
@@ -961,6 +969,7 @@ module dce_parser_tb;
     stat_seqs      = 0;
     stat_commands  = 0;
     stat_starved   = 0;
+    stat_dry       = 0;
     stat_first     = -1;
     stat_last      = 0;
     stat_pushed    = 0;
@@ -1203,6 +1212,7 @@ module dce_parser_tb;
              stat_pushed, stat_busy_cycles, real'(stat_busy_cycles) / real'(stat_pushed), stat_room_stall);
     $display("  short pieces inside chunks: %0d, words from three records or more: %0d of %0d",
              stat_short_pieces, stat_split_words, stat_words);
+    $display("  cycles inside a chunk without a command: %0d", stat_dry);
   endtask
 
   task automatic scenario_throughput(string name, bit realistic, int budget);
@@ -1226,7 +1236,7 @@ module dce_parser_tb;
 
   // Workload mix with lines that arrive 9 to 13 cycles after the take, as
   // from dispatch
-  task automatic scenario_workload(string name, int budget);
+  task automatic scenario_workload(string name, int budget, int cap, int chunks);
     clear_scenario();
     set_full_rate();
     fill_pipelined  = 1'b1;
@@ -1234,14 +1244,21 @@ module dce_parser_tb;
     fill_cycles_max = 12;
     budget_min      = budget;
     budget_max      = budget;
-    budget_cap      = budget > 16 ? budget : 16;
-    for (int i = 0; i < 24; i++) begin
+    budget_cap      = cap;
+    for (int i = 0; i < chunks; i++) begin
       body.delete();
       put_workload(64 * $urandom_range(8, 64));
       add_good(i % 2, body.size());
     end
     run(name, 2000000);
     report_rates();
+  endtask
+
+  // Workload mix from a fixed seed, so that every parser sees the same
+  // chunks, against a consumer of 8 bytes a cycle
+  task automatic scenario_starvation();
+    void'($urandom(20261224));
+    scenario_workload("starvation, workload", 8, 16, 64);
   endtask
 
   initial begin
@@ -1263,8 +1280,9 @@ module dce_parser_tb;
     scenario_throughput("throughput, realistic", 1'b1, 8);
     scenario_throughput("throughput, all shapes", 1'b0, 8);
     scenario_throughput("parser rate, realistic", 1'b1, 64);
-    scenario_workload("throughput, workload", 8);
-    scenario_workload("parser rate, workload", 64);
+    scenario_workload("throughput, workload", 8, 16, 24);
+    scenario_workload("parser rate, workload", 64, 64, 24);
+    scenario_starvation();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
