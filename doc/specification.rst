@@ -215,7 +215,7 @@ L up to 14, match nibble below 15      1
 L = 15                                 2
 L from 16 to 269                       2 + ceil((L - 15) / 16)
 L of 270 or more                       3 + ceil(E / 16) + ceil((L - 15) / 16)
-match nibble 15                        add ceil(F / 16) + 1
+match nibble 15                        add ceil(F / 16)
 header, END                            1 each
 ====================================== ======================================
 
@@ -238,6 +238,16 @@ Code  Found                                       Pushed
 
 After END the rest of the body up to C is discarded and the next header is
 read at the following line.
+
+A literal run is split only into pieces of at least 8 literals, or a piece
+that ends the body, and the parser waits for the next line rather than push a
+shorter piece. A piece of 16 shrinks to 8 when the literal queue has room for
+8 to 15 bytes. A sequence with a match extension and fewer than 8 literals
+holds its command until the match length is known. With 8 or more, its
+literals go out in pieces of at least 8 (the last keeping at least 8) and the
+match follows as its own command, sent on the step that reads its last
+extension byte. Every command inside a chunk therefore yields at least 8
+output bytes when its sequence does.
 
 2.4 Copy engine
 ---------------
