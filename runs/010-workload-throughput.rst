@@ -32,6 +32,7 @@ first complete RTL                           31.127    33 of 1209
 history reads a pass ahead, 4 records        31.319    33 of 1209
 workload held to 8 output bytes a sequence   31.361    25 of 1251
 parser splits only into pieces of 8 or more  31.858    6 of 1356
+long literal runs sent ahead of their match  32.000    0
 ============================================ ========= ====================
 
 **Read conflicts.** The first RTL stalled 2.1% of cycles on history-heavy
@@ -53,10 +54,11 @@ literal run at the end of a line whose successor had not arrived, at its
 into pieces of at least 8 literals and keeps a short rest with its match.
 
 **Held literals of extended matches.** The 6 to 8 partial passes per channel
-that remain find the record queue empty, each time right after a long literal
-run whose sequence ends in an extended match: the literals wait for the
-match's length, and the 64-byte literal queue bounds how far the parser can
-run ahead.
+that were left found the record queue empty, each time right after a long
+literal run whose sequence ends in an extended match: the literals waited for
+the match's length, and the 64-byte literal queue bounds how far the parser
+can run ahead. Such a run now goes out in pieces of at least 8 literals ahead
+of the match, which follows as its own command one step sooner than before.
 
 A second line buffer per stream in the channel's input (dispatch allowed two
 lines in flight) was tried and moved the figure only from 31.858 to 31.870, so
@@ -65,5 +67,7 @@ the input is not the limit, and the change was not kept.
 3. Status
 =========
 
-The workload still misses the goal, and the run stays a listed miss in
-tb/pending.
+The workload reaches 32.000 bytes a core cycle with no idle egress cycle in
+its window, in Verilator and in the simulator (seed 1), and the bench's
+pending row was removed. The figure holds only for streams whose sequences
+yield at least 8 output bytes each, as the specification states.
