@@ -132,15 +132,18 @@ their record under runs/.
        48, word 1000 waits behind reads of macro 0 and a match at offset 56
        reads the word from 4 KiB earlier.
      - high
-     - Each queued write has a deadline and takes its macro ahead of reads
-       before it is missed.
+     - Writes are queued by age, and each takes its macro ahead of reads no
+       later than the earliest read that could need it.
      - tb/unit/dce_copy_engine_tb.sv (directed pattern); test=linked
    * - R16
      - A word that joins two history matches can need one single-port macro
        twice (matches from bytes 6400 and 5608 at output byte 8000).
      - medium
-     - The engine stalls for the conflict rather than output a wrong byte;
-       the stall condition and its cost are in the specification.
+     - History words of matches at offsets of RECENT_BYTES + 16 or more are
+       read a pass ahead into free macros; a conflict that is left stalls one
+       cycle rather than output a wrong byte. The stall conditions are in the
+       specification. Read-conflict stalls fell from 1.6% of cycles to almost
+       none on history-heavy traffic.
      - tb/unit/dce_copy_engine_tb.sv (directed pattern, stall count);
        test=linked; test=workload (figure)
    * - R17
