@@ -71,6 +71,10 @@ set handshake_inputs [get_ports {hs_req hs_write hs_stream hs_index* hs_wdata*}]
 set_max_delay 2000 -ignore_clock_latency -from $handshake_inputs
 set_false_path -hold -from $handshake_inputs
 
+# The input delay only makes the fields timed, and the bound above replaces
+# the clk_core cycle.
+set_input_delay 0 -clock clk_core $handshake_inputs
+
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
@@ -84,6 +88,8 @@ set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_max_delay 1000 -ignore_clock_latency -to   $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to   $scan_outputs
+set_input_delay  0 -clock clk_core $scan_inputs
+set_output_delay 0 -clock clk_core $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -27,6 +27,9 @@ set_clock_uncertainty -hold  10  [get_clocks {clk_core clk_pcie clk_fab}]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan clock stands still in functional mode.
+set_case_analysis 0 [get_ports scan_clk]
+
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
@@ -93,6 +96,12 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports pcie_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n pcie_rst_n fab_rst_n}]
 
+# The input delays only make the pins timed, and the bounds above replace
+# their clocks' cycles.
+set_input_delay 0 -clock clk_core [get_ports core_rst_n]
+set_input_delay 0 -clock clk_pcie [get_ports pcie_rst_n]
+set_input_delay 0 -clock clk_fab  [get_ports fab_rst_n]
+
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
@@ -106,6 +115,8 @@ set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_max_delay 1000 -ignore_clock_latency -to   $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to   $scan_outputs
+set_input_delay  0 -clock clk_core $scan_inputs
+set_output_delay 0 -clock clk_core $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -23,6 +23,9 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional clocks stand still while the chains shift.
+set_case_analysis 0 [get_ports {clk_core clk_pcie clk_fab}]
+
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
@@ -53,6 +56,7 @@ set_output_delay {*}$outside -min 0    $shift_outputs
 # no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n pcie_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pcie_rst_n fab_rst_n}]
+set_input_delay 0 -clock scan_clk [get_ports {core_rst_n pcie_rst_n fab_rst_n}]
 
 # ------------------------------------------------------------------------------
 # Derates

@@ -7,7 +7,7 @@ source flow/load_views.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $design_top
-read_sdc $level_sdc_func
+read_constraints $level_sdc_func
 source $rc_file
 set_dont_use $dont_use
 
@@ -81,6 +81,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 source flow/pdn_$design_top.tcl
 pdngen
+
+# Tracks that the chip above keeps for itself
+if {[info exists reserved_layer]} {
+  source flow/reserve_tracks.tcl
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -6,7 +6,7 @@
 source flow/load_views.tcl
 
 read_db $results/floorplan.odb
-read_sdc $level_sdc_func
+read_constraints $level_sdc_func
 source $rc_file
 set_dont_use $dont_use
 
@@ -28,8 +28,10 @@ stitch_scan_chains $scan_chain_count 1
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
+# Case analysis holds scan_en in functional mode, and repair would leave its
+# ten thousand scan and gate pins on one net. -case_ports gives it a tree.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 

@@ -4,3 +4,17 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 002-channel-first-placement,dce_channel,placement,-0.143,-47.2,,,,9998
 003-floorplan-check-macros,dce_channel,placement,-0.143,-47.2,,,,9998
 004-top-first-synthesis,dce_top,synthesis,0.081,,,,,963.9
+005-channel-scan-enable-tree,dce_channel,placement,-0.208,-85.3,,,,
+006-channel-flow-checks,dce_channel,placement,-0.056,-0.36,,,,9866
+007-top-power-grid,dce_top,floorplan,,,,,,84508
+008-top-first-placement,dce_top,placement,-0.564,-14.0,,,,86299
+009-channel-placement-newest-rtl,dce_channel,placement,-0.163,-35.0,,,,
+009-channel-placement-newest-rtl,dce_channel,placement,-0.192,-18.8,,,,
+009-channel-placement-newest-rtl,dce_channel,placement,-0.056,-0.36,,,,9866
+010-channel-equivalence-and-early,dce_channel,placement,-0.064,-1.7,,,,
+011-top-placement-after-credit-fix,dce_top,placement,0.137,0.0,,,,89920
+011-top-placement-after-credit-fix,dce_channel,placement,-0.004,-0.004,,,,10346
+020-channel-clock-tree,dce_channel,cts,-0.015,-0.22,-0.020,,,10844
+020-channel-clock-tree,dce_channel,cts,0.017,0.0,0.010,,,10615
+021-channel-first-route,dce_channel,global route,0.021,0.0,0.010,2,,10700
+021-channel-first-route,dce_channel,route,0.028,0.0,0.0095,0,0,10700

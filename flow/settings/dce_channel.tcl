@@ -67,3 +67,10 @@ set signal_layers     M2-M6
 set clock_layers      M4-M6
 set top_routing_layer M6
 set place_density     0.60
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Pixels across the picture. The cells are drawn only above about 5 px a um.
+set picture_width     480

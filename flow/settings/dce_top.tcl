@@ -78,7 +78,7 @@ set pdn_m6_offset     0.513
 
 # Mesh over the die, fed at bumps on M9 (VDD and VSS each on a 40 um array).
 set pdn_mesh_width    1.6
-set pdn_mesh_spacing  0.8
+set pdn_mesh_spacing  1.0
 set pdn_mesh_pitch    20.0
 set pdn_m6_m9_cut     0.078
 set pdn_m8_m9_cut     0.114
@@ -98,3 +98,10 @@ set signal_layers     M2-M7
 set clock_layers      M4-M6
 set top_routing_layer M7
 set place_density     0.60
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Pixels across the picture. The cells are drawn only above about 5 px a um.
+set picture_width     960
