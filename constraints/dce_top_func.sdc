@@ -133,11 +133,6 @@ set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_fab]  -to [get_cl
 set handshake_pins [get_pins {u_channel*/hs_req u_channel*/hs_write u_channel*/hs_stream u_channel*/hs_index* u_channel*/hs_wdata*}]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_fab] -to $handshake_pins
 
-# The partitions' line storage is stable for two clk_pcie cycles before egress
-# takes it, so its path to the egress register gets one clk_pcie period.
-set egress_line_pins [get_pins {u_channel*/eg_data* u_channel*/eg_strb* u_channel*/eg_addr* u_channel*/eg_user* u_channel*/eg_stream}]
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_core] -through $egress_line_pins -to [get_clocks clk_pcie]
-
 # Hold between the asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_pcie clk_fab}]
 set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks {clk_core clk_fab}]

@@ -93,7 +93,12 @@
     "fakeram_256x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/Makefile.inc",
+    "sdc": [
+      "constraints/dce_channel_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

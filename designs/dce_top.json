@@ -103,7 +103,12 @@
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/Makefile.inc",
+    "sdc": [
+      "constraints/dce_top_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_out_bytes_per_core_cycle",
     "claimed": null

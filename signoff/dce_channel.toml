@@ -6,14 +6,28 @@
 include = "signoff/dce_channel.limits.toml"
 design  = "designs/dce_channel.json"
 
+[files]
+synth = "build/dce_channel/synth.v"
+def   = "build/dce_channel/placed.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dce_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dce_channel_shift.sdc"]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
 [[macro]]
 name  = "fakeram_256x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["macros/fakeram_256x64.v"]
 
 # The register file stands only in the top around the channel, which the
@@ -21,3 +35,66 @@ model = ["macros/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan and port budgets
+# ------------------------------------------------------------------------------
+
+# Scan flops, chains and the scan_en tree are added by the layout scripts.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_en"]
+stage  = "layout"
+reason = "scan flops replace plain ones after the floorplan and are stitched after global placement"
+
+# Dispatch side on clk_core
+[[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "rst_core*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "ch_idle"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "hs_ack"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "hs_rdata*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+# Egress side on clk_pcie
+[[timing.port]]
+name      = "eg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.800]
+output_ns = [0.0, 1.200]
+
+[[timing.port]]
+name      = "rst_pcie_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.800]
+
+# Shift mode holds every port to the scan clock's budgets.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.000]
+output_ns = [0.0, 6.000]
+
+# Drivers and loads at every port, both modes
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 2
