@@ -295,7 +295,7 @@ class Stream:
         self.crc = 0
         self.chunks = 0
         self.errors = 0
-        self.restart_line = None
+        self.restart_lines = []
         self.skip_to = None
         self.writes = []
         self.records = []
@@ -329,14 +329,17 @@ class Stream:
         self.stopped = False
         return True
 
-    def run(self, lines, restart_line=None):
+    def run(self, lines, restart_lines=None):
         """Parse every line of lines (indexed by absolute line count).
 
-        restart_line is the RESUME_LINE written once when the stream stops on
-        a header error. Returns the writes made by this call.
+        restart_lines holds the RESUME_LINE of each restart in order, one
+        written each time the stream stops on a header error. A single int is
+        one restart. Returns the writes made by this call.
         """
-        if restart_line is not None:
-            self.restart_line = restart_line
+        if isinstance(restart_lines, int):
+            restart_lines = [restart_lines]
+        if restart_lines is not None:
+            self.restart_lines += list(restart_lines)
         first_write = len(self.writes)
         while True:
             if self.skip_to is not None:
@@ -345,10 +348,9 @@ class Stream:
                     break
                 self.skip_to = None
             if self.stopped:
-                if self.restart_line is None:
+                if not self.restart_lines:
                     break
-                self.restart(self.restart_line)
-                self.restart_line = None
+                self.restart(self.restart_lines.pop(0))
                 continue
             if self.line >= len(lines):
                 break

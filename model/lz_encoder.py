@@ -322,6 +322,11 @@ class StreamEncoder:
         self.stats.update(builder.stats)
         return lines
 
+    def skipped_lines(self, count):
+        """Lines of random bytes that a restart skips. No chunk starts in them."""
+        lines = [self.rng.randbytes(LINE_BYTES) for _ in range(count)]
+        return self.commit(lines, note=f"{count} skipped lines")
+
     # -------------------------------------------------------------------------
     # Header errors
     # -------------------------------------------------------------------------
@@ -382,14 +387,16 @@ class StreamEncoder:
             return LINE_BYTES * length_hint + self.rng.randint(56, 59)
         raise ValueError(place)
 
-    def format_error_chunk(self, code, variant="", place="middle", history_reset=False):
+    def format_error_chunk(self, code, variant="", place="middle", history_reset=False, tail=None):
         """A chunk with a valid header whose body has the given format error.
 
         The error's byte is put at the chosen place. The engine resets the
-        stream's history after the chunk, and so does the encoder.
+        stream's history after the chunk, and so does the encoder. For an
+        offset error away from the last word, tail sets how many body bytes
+        follow the end of the offset's line.
         """
         for _ in range(200):
-            result = self.try_format_error(code, variant, place, history_reset)
+            result = self.try_format_error(code, variant, place, history_reset, tail)
             if result is not None:
                 body, decomp_len, flags = result
                 lines = make_chunk(body, decomp_len, self.next_dest(decomp_len), flags,
@@ -398,7 +405,7 @@ class StreamEncoder:
                                    note=f"format error {code} {variant} at {place}".replace("  ", " "))
         raise RuntimeError(f"no chunk for error {code} {variant} {place}")
 
-    def try_format_error(self, code, variant, place, history_reset):
+    def try_format_error(self, code, variant, place, history_reset, tail=None):
         rng = self.rng
         if code == 9 and variant == "reset":
             history_reset = True
@@ -432,9 +439,9 @@ class StreamEncoder:
             builder.body += builder.literals(literal_count)
             builder.buffer += builder.body[-literal_count:] if literal_count else b""
             builder.body += offset.to_bytes(2, "little")
-            tail = self.tail_bytes(target, place)
-            builder.body += tail
-            decomp_len = builder.produced + match_len + len(tail)
+            tail_data = self.tail_bytes(target, place, tail)
+            builder.body += tail_data
+            decomp_len = builder.produced + match_len + len(tail_data)
             return bytes(builder.body), decomp_len, flags
 
         # Overruns: target is the last byte of the body
@@ -531,9 +538,11 @@ class StreamEncoder:
             return bytes(builder.body), decomp_len, flags
         raise ValueError(code)
 
-    def tail_bytes(self, target, place):
+    def tail_bytes(self, target, place, tail=None):
         """Body bytes after an offset error, ending in the same line at the
         last place so that the error sits in the chunk's last word."""
         if place == "last":
             return self.rng.randbytes(LINE_BYTES - 1 - target % LINE_BYTES - 1)
-        return self.rng.randbytes(LINE_BYTES - target % LINE_BYTES + self.rng.randint(8, 120))
+        if tail is None:
+            tail = self.rng.randint(8, 120)
+        return self.rng.randbytes(LINE_BYTES - target % LINE_BYTES + tail)

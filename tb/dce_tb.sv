@@ -14,6 +14,7 @@ module dce_tb;
   localparam int  MAX_IN_LINES     = 16384;
   localparam int  MAX_OUT_WRITES   = 16384;
   localparam int  MAX_STREAM_LINES = 8192;
+  localparam int  MAX_RESTARTS     = 256;
   localparam int  AHB_SEQUENCE_MAX = 32;
   localparam int  AHB_WAIT_LIMIT   = 40;
   localparam int  AHB_HANG_LIMIT   = 200;
@@ -158,10 +159,11 @@ module dce_tb;
   logic [527:0] in_memory      [0:MAX_IN_LINES-1];
   logic [679:0] out_memory     [0:MAX_OUT_WRITES-1];
   logic [127:0] status_memory  [0:NUM_STREAMS-1];
-  logic [31:0]  control_memory [0:NUM_STREAMS-1];
+  logic [31:0]  control_memory [0:MAX_RESTARTS-1];
 
   int           in_total;
   int           out_total;
+  int           restart_total;
   int           in_first     [NUM_STREAMS];
   int           in_lines     [NUM_STREAMS];
   int           out_first    [NUM_STREAMS];
@@ -336,9 +338,10 @@ module dce_tb;
     end
 
     $readmemh({folder, "/count.hex"}, count_memory);
-    in_total  = int'(count_memory[0]);
-    out_total = int'(count_memory[1]);
-    if (in_total > MAX_IN_LINES || out_total > MAX_OUT_WRITES) begin
+    in_total      = int'(count_memory[0]);
+    out_total     = int'(count_memory[1]);
+    restart_total = int'(count_memory[2]);
+    if (in_total > MAX_IN_LINES || out_total > MAX_OUT_WRITES || restart_total > MAX_RESTARTS) begin
       fail($sformatf("case %s is larger than the testbench holds", name));
       finish_run();
     end
@@ -349,7 +352,9 @@ module dce_tb;
       $readmemh({folder, "/out.hex"}, out_memory, 0, out_total - 1);
     end
     $readmemh({folder, "/status.hex"}, status_memory);
-    $readmemh({folder, "/control.hex"}, control_memory);
+    if (restart_total > 0) begin
+      $readmemh({folder, "/control.hex"}, control_memory, 0, restart_total - 1);
+    end
 
     // Input lines per stream
     for (stream = 0; stream < NUM_STREAMS; stream++) begin
@@ -1328,42 +1333,67 @@ module dce_tb;
   // Restarts of stopped streams
   // ===========================================================================
 
+  // Entry of the case's next restart of a stream, or -1
+  function automatic int next_restart(input int stream, input int from);
+    for (int entry = from; entry < restart_total; entry++) begin
+      if (int'(control_memory[entry][30:28]) == stream) begin
+        return entry;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each stream is restarted once for every entry, in order, when it stands
+  // stopped at the entry's line with the entry's code. A stream seen stopped
+  // elsewhere is reported after three polls, since it cannot move on.
   task automatic restart_poller(input int my_pass);
-    bit          restarted [NUM_STREAMS];
+    int          pending  [NUM_STREAMS];
+    int          mismatch [NUM_STREAMS];
+    logic [31:0] entry;
     logic [31:0] value;
     bit          error;
-    int          pending;
+    int          waiting;
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      restarted[stream] = !control_memory[stream][31];
+      pending[stream]  = next_restart(stream, 0);
+      mismatch[stream] = 0;
     end
     forever begin
       if (!pass_active || pass_id != my_pass || pass_complete()) begin
         break;
       end
-      pending = 0;
+      waiting = 0;
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-        if (!restarted[stream] && pass_id == my_pass) begin
-          pending++;
-          ahb_read(stream_register(stream, REG_STREAM), value, error);
-          if (!error && !ahb_aborted && value[0] === 1'b1) begin
-            if (!(value[7:4] inside {ERR_MAGIC, ERR_COMP_LEN, ERR_DECOMP_LEN, ERR_DEST_ALIGN})) begin
-              fail($sformatf("stream %0d stopped with error code %0d", stream, value[7:4]));
-            end
-            if (restart_when_idle) begin
-              while (!(traffic_paused && now_ns() - pause_start_ns >= 300.0) && pass_id == my_pass) begin
-                #(20.0);
-              end
-            end
-            if (pass_id == my_pass) begin
-              ahb_write(stream_register(stream, REG_CTRL), ctrl_value(int'(control_memory[stream][9:0]), 1), error);
-              if (!error && !ahb_aborted) begin
-                restarted[stream] = 1;
-              end
-            end
+        if (pending[stream] < 0 || pass_id != my_pass) begin
+          continue;
+        end
+        waiting++;
+        entry = control_memory[pending[stream]];
+        ahb_read(stream_register(stream, REG_STREAM), value, error);
+        if (error || ahb_aborted || value[0] !== 1'b1) begin
+          continue;
+        end
+        if (value[25:16] !== entry[19:10] || value[7:4] !== entry[27:24]) begin
+          mismatch[stream]++;
+          if (mismatch[stream] == 3) begin
+            fail($sformatf("stream %0d stopped at line %0d with error code %0d, where line %0d and code %0d were due",
+                           stream, value[25:16], value[7:4], entry[19:10], entry[27:24]));
+          end
+          continue;
+        end
+        mismatch[stream] = 0;
+        if (restart_when_idle) begin
+          while (!(traffic_paused && now_ns() - pause_start_ns >= 300.0) && pass_id == my_pass) begin
+            #(20.0);
+          end
+        end
+        if (pass_id == my_pass) begin
+          ahb_write(stream_register(stream, REG_CTRL), ctrl_value(int'(entry[9:0]), 1), error);
+          if (!error && !ahb_aborted) begin
+            pending[stream] = next_restart(stream, pending[stream] + 1);
           end
         end
       end
-      if (pending == 0) begin
+      if (waiting == 0) begin
         break;
       end
       #(150.0);
@@ -1994,15 +2024,26 @@ module dce_tb;
       #(50.0);
     end
     wait_pause(350.0);
+
+    // The bus is held from the reset to the reads, so that no restart
+    // writes a RESUME_LINE in between.
+    ahb_acquire();
     assert_resets(0, 0, 1);
     #(RESET_MIN_NS);
     release_resets();
     #(40.0);
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      if (!control_memory[stream][31]) begin
-        expect_register(stream_register(stream, REG_CTRL), 32'h0, "STREAM_CTRL after fab_rst_n");
+      ahb_set(stream, 0, stream_register(stream, REG_CTRL), '0);
+    end
+    ahb_sequence(NUM_STREAMS);
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (!ahb_result_done[stream] || ahb_result_error[stream]) begin
+        fail($sformatf("STREAM_CTRL %0d after fab_rst_n is not answered", stream));
+      end else if (ahb_result_rdata[stream] !== 32'h0) begin
+        fail($sformatf("STREAM_CTRL %0d reads %h after fab_rst_n", stream, ahb_result_rdata[stream]));
       end
     end
+    ahb_release();
 
     wait_pass_done(150000.0, done);
     #(SETTLE_NS);
@@ -2157,13 +2198,13 @@ module dce_tb;
   endtask
 
   // ===========================================================================
-  // Test: linked, depth and overrun cases
+  // Test: linked, depth, overrun and extension cases
   // ===========================================================================
 
   task automatic test_linked();
-    string names [3];
+    string names [4];
     set_random_traffic();
-    names = '{"linked", "depth", "overrun"};
+    names = '{"linked", "depth", "overrun", "extension"};
     foreach (names[index]) begin
       if (index > 0) begin
         window_reset(1, 0);
@@ -2283,6 +2324,7 @@ module dce_tb;
     pcie_cycles            = 0;
     in_total               = 0;
     out_total              = 0;
+    restart_total          = 0;
     pass_start_core        = 0;
     credit_messages        = 0;
     credit_merged          = 0;

@@ -24,7 +24,12 @@ STATUS_DIGITS  = 32
 WORD_DIGITS    = 8
 
 FLAG_RESTARTS  = 1 << 0
-RESTART_NEEDED = 1 << 31
+RESTART_ENTRY  = 1 << 31
+MAX_RESTARTS   = 256
+
+EXTENSION_RUNS = 16
+
+HEADER_KINDS   = ["magic", "comp_zero", "comp_big", "decomp_zero", "decomp_big", "dest_align"]
 
 
 def dest_base(stream):
@@ -35,12 +40,34 @@ def dest_base(stream):
 # Case container and files
 # -----------------------------------------------------------------------------
 
+# Each case is a folder of the files below. Every file opens with FIRST_LINE
+# and then holds one hexadecimal entry a line, which the testbench reads with
+# $readmemh.
+#
+#   count.hex    N_IN, N_OUT, N_RESTART, flags (bit 0: the case has restarts)
+#   in.hex       stream (527:525), line modulo 1,024 (524:515), data (511:0),
+#                stream by stream in line order
+#   out.hex      awid (676:674), awaddr (673:610), awuser (609:576),
+#                wstrb (575:512), wdata (511:0), stream by stream
+#   status.hex   STREAM_STATUS (31:0), STREAM_CRC (63:32), STREAM_COUNT (95:64),
+#                one per stream
+#   control.hex  one entry per restart, in the order of its stream's stops:
+#                bit 31 set, stream (30:28), error code of the stop (27:24),
+#                stopped line (19:10) and RESUME_LINE (9:0), both modulo 1,024
+#   case.txt     what the case holds
+#
+# A stream that stops on a header error more often than it has entries stays
+# stopped, and its STREAM_STATUS shows it.
+
 @dataclass
 class Case:
     name: str
     lines: list = field(default_factory=lambda: [[] for _ in range(dm.NUM_STREAMS)])
     restarts: dict = field(default_factory=dict)
     text: list = field(default_factory=list)
+
+    def restart(self, stream, resume_line):
+        self.restarts.setdefault(stream, []).append(resume_line)
 
 
 def write_hex(path, digits, values):
@@ -77,10 +104,30 @@ def status_entry(stream):
     return stream.status | (stream.crc << 32) | (stream.count << 64)
 
 
-def control_entry(case, stream):
-    if stream not in case.restarts:
-        return 0
-    return RESTART_NEEDED | (case.restarts[stream] % dm.LINE_MODULUS)
+def control_entry(stream, stop_line, code, resume_line):
+    value = RESTART_ENTRY | (stream << 28) | (code << 24)
+    value |= (stop_line % dm.LINE_MODULUS) << 10
+    return value | (resume_line % dm.LINE_MODULUS)
+
+
+def stops(stream):
+    """Lines and codes of a stream's header errors, in the order they stop it."""
+    return [(record.line, record.error) for record in stream.records if record.error in dm.HEADER_ERRORS]
+
+
+def control_entries(case, engine):
+    entries = []
+    for stream in engine.streams:
+        resumes = case.restarts.get(stream.number, [])
+        stopped = stops(stream)
+        if len(stopped) < len(resumes):
+            raise ValueError(f"{case.name}: stream {stream.number} has {len(resumes)} restarts "
+                             f"for {len(stopped)} stops")
+        for (line, code), resume in zip(stopped, resumes):
+            entries.append(control_entry(stream.number, line, code, resume))
+    if len(entries) > MAX_RESTARTS:
+        raise ValueError(f"{case.name}: {len(entries)} restarts")
+    return entries
 
 
 def run_model(lines_by_stream, restarts):
@@ -100,14 +147,14 @@ def write_case(case, root):
     outputs = []
     for stream in engine.streams:
         outputs += [out_entry(write) for write in stream.writes]
-    flags = FLAG_RESTARTS if case.restarts else 0
+    control = control_entries(case, engine)
+    flags = FLAG_RESTARTS if control else 0
 
-    write_hex(directory / "count.hex", WORD_DIGITS, [len(inputs), len(outputs), dm.NUM_STREAMS, flags])
+    write_hex(directory / "count.hex", WORD_DIGITS, [len(inputs), len(outputs), len(control), flags])
     write_hex(directory / "in.hex", IN_DIGITS, inputs)
     write_hex(directory / "out.hex", OUT_DIGITS, outputs)
     write_hex(directory / "status.hex", STATUS_DIGITS, [status_entry(stream) for stream in engine.streams])
-    write_hex(directory / "control.hex", WORD_DIGITS,
-              [control_entry(case, stream) for stream in range(dm.NUM_STREAMS)])
+    write_hex(directory / "control.hex", WORD_DIGITS, control)
 
     with open(directory / "case.txt", "w") as handle:
         handle.write(FIRST_LINE + "\n")
@@ -118,6 +165,7 @@ def write_case(case, root):
             output_bytes = sum(bin(write.strobe).count("1") for write in stream.writes)
             handle.write(f"Stream {stream.number}: {len(case.lines[stream.number])} lines, "
                          f"{stream.chunks} chunks, {stream.errors} errors, "
+                         f"{len(case.restarts.get(stream.number, []))} restarts, "
                          f"{output_bytes} output bytes, final F {stream.freed}.\n")
     return engine
 
@@ -141,6 +189,8 @@ def check_case(directory):
         problems.append(f"N_IN {count[0]} but in.hex has {len(inputs)} entries")
     if count[1] != len(outputs):
         problems.append(f"N_OUT {count[1]} but out.hex has {len(outputs)} entries")
+    if count[2] != len(control) or len(control) > MAX_RESTARTS:
+        problems.append(f"N_RESTART {count[2]} but control.hex has {len(control)} entries")
 
     lines = [[] for _ in range(dm.NUM_STREAMS)]
     for index, value in enumerate(inputs):
@@ -153,13 +203,20 @@ def check_case(directory):
         lines[stream].append((value & ((1 << 512) - 1)).to_bytes(64, "little"))
 
     restarts = {}
-    for stream, value in enumerate(control):
-        if value & RESTART_NEEDED:
-            restarts[stream] = value & 0x3FF
+    for index, value in enumerate(control):
+        if not value & RESTART_ENTRY:
+            problems.append(f"control.hex entry {index}: bit 31 not set")
+        restarts.setdefault((value >> 28) & 0x7, []).append(value & 0x3FF)
     if bool(restarts) != bool(count[3] & FLAG_RESTARTS):
         problems.append("restart flag in count.hex disagrees with control.hex")
 
     engine = run_model(lines, restarts)
+    case = Case(directory.name, lines=lines, restarts=restarts)
+    try:
+        if control_entries(case, engine) != control:
+            problems.append("control.hex differs from the stops of the model")
+    except ValueError as error:
+        problems.append(str(error))
     expected = []
     for stream in engine.streams:
         expected += [out_entry(write) for write in stream.writes]
@@ -216,9 +273,28 @@ def good_length(rng):
     return rng.choice([rng.randint(1, 64), rng.randint(65, 700), rng.randint(700, 2000)])
 
 
+def stop_and_resume(case, encoder, stream, kind, distance):
+    """A header error and the restarts that lead past it.
+
+    same: the first restart names the stopped line, so the header is parsed
+    and stops the stream again, and a second restart resumes after the chunk.
+    next: the restart resumes at the line after the chunk. skip: a few lines
+    beyond it. far: more than a window beyond it.
+    """
+    rng = encoder.rng
+    first = encoder.header_error_chunk(kind, line_count=rng.randint(1, 3))
+    if distance == "same":
+        case.restart(stream, first)
+    elif distance == "skip":
+        encoder.skipped_lines(rng.randint(1, 4))
+    elif distance == "far":
+        encoder.skipped_lines(rng.randint(dm.WINDOW_LINES + 1, dm.WINDOW_LINES + 8))
+    case.restart(stream, len(encoder.lines))
+
+
 def case_errors():
     case = Case("errors")
-    header_kinds = ["magic", "comp_zero", "comp_big", "decomp_zero", "decomp_big", "dest_align"]
+    header_kinds = HEADER_KINDS
     format_list = []
     for place in ("header", "middle", "last"):
         format_list += [(8, "zero", place), (8, "4097", place), (8, "big", place),
@@ -248,21 +324,41 @@ def case_errors():
         # Header errors half-way through streams 0 to 5
         if index // dm.NUM_STREAMS == 2 and index % dm.NUM_STREAMS < len(header_kinds):
             stream = index % dm.NUM_STREAMS
-            first = encoder.header_error_chunk(header_kinds[stream], line_count=1 + stream % 3)
-            case.restarts[stream] = len(encoder.lines)
+            encoder.header_error_chunk(header_kinds[stream], line_count=1 + stream % 3)
+            case.restart(stream, len(encoder.lines))
             encoder.good_chunk(good_length(encoder.rng), history_reset=True)
+            encoder.good_chunk(good_length(encoder.rng))
+
+    # Every header error on every stream, with restarts at every distance
+    distances = ["same", "next", "skip", "far"]
+    for stream, encoder in enumerate(encoders):
+        for index in range(len(header_kinds)):
+            kind = header_kinds[(index + stream) % len(header_kinds)]
+            stop_and_resume(case, encoder, stream, kind, distances[(index + stream) % len(distances)])
+            encoder.good_chunk(good_length(encoder.rng), history_reset=index % 2 == 0)
+
+    # Offset errors in the header's line followed by one to five more lines
+    # of body, which the parser discards
+    for stream, encoder in enumerate(encoders):
+        for code, variant, tail in [(8, "zero", 56), (8, "big", 100), (9, "linked", 250)]:
+            encoder.format_error_chunk(code, variant, "header", history_reset=code == 9, tail=tail)
             encoder.good_chunk(good_length(encoder.rng))
 
     for stream, encoder in enumerate(encoders):
         case.lines[stream] = encoder.lines
     case.text = [
         "Errors: good chunks mixed with every header and format error.",
-        "Streams 0 to 5 each stop once on a header error (" + ", ".join(header_kinds) + ")",
+        "Streams 0 to 5 first stop once on a header error (" + ", ".join(header_kinds) + ")",
         "and are restarted at the line after the bad chunk, whose next chunk resets the history.",
         "Format errors 8 to 13 lie in the header's line, in a middle line and in the last word,",
         "each followed by a good chunk. Offset errors before any output and right after",
         "a full line, and a short chunk whose output ends on a line boundary, end with",
         "a zero-strobe write at the chunk's destination.",
+        "Then every stream stops on each header error in turn. Its restarts name the stopped",
+        "line (the header stops the stream again), the line after the chunk, a line 1 to 4",
+        "lines beyond it, or a line more than a window beyond it.",
+        "Last, offset errors 8 and 9 in the header's line leave 58, 102 and 252 body bytes",
+        "beyond the next line boundary to discard.",
     ]
     for stream, encoder in enumerate(encoders):
         for first, count, note in encoder.chunk_notes:
@@ -434,6 +530,38 @@ def case_overrun():
     return case
 
 
+def case_extension():
+    case = Case("extension")
+    for stream in range(dm.NUM_STREAMS):
+        encoder = lz.StreamEncoder(seed=7000 + stream, dest_base=dest_base(stream))
+        rng = encoder.rng
+        encoder.good_chunk(rng.randint(64, 200))
+        for run in range(EXTENSION_RUNS):
+            builder = encoder.builder()
+            last = rng.randint(0, 254)
+            if run % 2 == stream % 2:
+                literal_count = 15 + 255 * run + last
+                offset = builder.fit_offset(rng.randint(1, 4096), literal_count)
+                builder.match(literal_count, offset, rng.randint(4, 18))
+                note = f"literal extension of {run} bytes 255"
+            else:
+                literal_count = rng.randint(1, 8)
+                offset = builder.fit_offset(rng.randint(1, 4096), literal_count)
+                builder.match(literal_count, offset, lz.MIN_MATCH + 15 + 255 * run + last)
+                note = f"match extension of {run} bytes 255"
+            builder.finish(rng.randint(0, 8))
+            encoder.chunk_from(builder, note=note)
+        case.lines[stream] = encoder.lines
+    case.text = [
+        "Extension: literal runs and match lengths whose extension holds 0 to "
+        f"{EXTENSION_RUNS - 1} bytes of 255,",
+        "so that its last byte falls at every position of the parser's 16-byte scan.",
+        "Even streams extend literals for even counts and matches for odd counts, odd streams",
+        "the other way round, so that each channel sees both at every count.",
+    ]
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -444,6 +572,7 @@ CASES = {
     "depth_64": lambda: case_depth("depth_64", 64),
     "linked": case_linked,
     "overrun": case_overrun,
+    "extension": case_extension,
 }
 
 
