@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 010-workload-throughput.rst
+.. 030-workload-throughput.rst
 .. Bubbles in the sustained workload and their causes
 .. ============================================================================
 
 =====================================
-010 Workload throughput
+030 Workload throughput
 =====================================
 
 1. Runs
