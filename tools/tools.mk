@@ -30,7 +30,7 @@ PNR_RUN       = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
 # Simulation of a file list: $(SIM_RUN) -f LIST --top TB --seed N
 SIM_RUN       = $(SIM) sim
 
-# Equivalence of a layout netlist: $(EQUIV_JOB) WORK TOP NETLIST STAGES CLOCKS RESETS RTL
+# Equivalence of a layout netlist: $(EQUIV_JOB) WORK TOP SYNTH NETLIST HINTS CLOCKS RESETS RTL
 EQUIV_JOB     = FLOW_THREADS=$(FLOW_THREADS) tclsh tools/equiv.tcl
 
 # Pictures come from the open tool, which draws offscreen.
