@@ -90,6 +90,18 @@ proc chain_sink {bterm} {
     if {![is_buffer $inst]} {
       return "NULL"
     }
+
+    # A buffer that also drives functional loads stays put: only the pin on
+    # the way to the port moves, or those loads would follow the chain's end.
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return $sink
+    }
     set sink [$inst findITerm A]
     set net [$sink getNet]
   }

@@ -252,7 +252,7 @@ module dce_parser
   logic [4:0]  seq_lits;
   logic        seq_short;
   logic [3:0]  seq_nibble;
-  logic [4:0]  seq_lead;
+  logic [3:0]  seq_lead;
   logic        seq_ending;
   logic [4:0]  seq_avail;
   logic [5:0]  seq_sum;
@@ -263,6 +263,7 @@ module dce_parser
   logic        seq_match;
   logic [4:0]  seq_push_lits;
   logic [3:0]  seq_end_code;
+  logic [15:0][15:0] pair_value;
   logic [15:0] pair_bad;
   logic        offset_bad;
   logic [15:0] offset_value;
@@ -271,7 +272,7 @@ module dce_parser
   assign seq_lits   = is_token ? {1'b0, token[7:4]} : lit_left[4:0];
   assign seq_short  = is_token ? token[7:4] <= 4'd14 : lit_left <= 17'd15;
   assign seq_nibble = is_token ? token[3:0] : match_nibble;
-  assign seq_lead   = 5'(is_token) + seq_lits;
+  assign seq_lead   = seq_lits[3:0] + 4'(is_token);
   assign seq_avail  = remaining[4:0] - 5'(is_token);
 
   // Position after a step for every literal count, selected like the bounds
@@ -358,15 +359,18 @@ module dce_parser
 
   assign seq_match = seq_has_offset && seq_nibble != 4'd15;
 
-  // Offset range of every byte pair, selected by the literal count
+  // Offset and its range for every byte pair, selected by the literal count.
+  // A step that reads an offset has at most 15 bytes ahead of it, so the
+  // select keeps four bits and never reaches past the end of the view.
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      pair_bad[k] = {view[k+1], view[k]} == 16'd0 || {view[k+1], view[k]} > 16'(MAX_OFFSET);
+      pair_value[k] = {view[k+1], view[k]};
+      pair_bad[k]   = pair_value[k] == 16'd0 || pair_value[k] > 16'(MAX_OFFSET);
     end
   end
 
-  assign offset_bad   = pair_bad[seq_lead[3:0]];
-  assign offset_value = {view[seq_lead+5'd1], view[seq_lead]};
+  assign offset_bad   = pair_bad[seq_lead];
+  assign offset_value = pair_value[seq_lead];
 
   // ---------------------------------------------------------------------------
   // Token-only, literal split and extension steps
@@ -384,6 +388,7 @@ module dce_parser
   logic [4:0] ext_run;
   logic [7:0] ext_last;
   logic [5:0] ext_sum;
+  logic       ext_limit_take;
   logic       ext_take;
   logic [12:0] ext_increment;
   logic [16:0] ext_final;
@@ -463,8 +468,13 @@ module dce_parser
     end
   end
 
+  // A step takes 16 bytes at most, so bit 4 of its length stands for 16
+  // alone. Selecting on it keeps the read inside the 17 entries.
+  logic [15:0] take_below;
+
+  assign take_below   = take_after[15:0];
   assign split_sum    = pos + 6'(split_bytes);
-  assign split_take   = take_after[split_bytes];
+  assign split_take   = split_bytes[4] ? take_after[16] : take_below[split_bytes[3:0]];
 
   assign ext_limit = remaining < 17'(window_limit) ? remaining[4:0] : window_limit;
 
@@ -492,8 +502,9 @@ module dce_parser
     end
   end
 
-  assign ext_sum  = ext_found ? ext_stop_pos : pos + 6'(ext_limit);
-  assign ext_take = ext_found ? (ext_first & take_after[16:1]) != 16'd0 : take_after[ext_limit];
+  assign ext_sum        = ext_found ? ext_stop_pos : pos + 6'(ext_limit);
+  assign ext_limit_take = ext_limit[4] ? take_after[16] : take_below[ext_limit[3:0]];
+  assign ext_take       = ext_found ? (ext_first & take_after[16:1]) != 16'd0 : ext_limit_take;
 
   // 255 * count + byte, added one cycle after the scan. The sum starts at
   // the nibble's 15 or 19, so the last add gives the length itself.
