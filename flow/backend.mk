@@ -1,0 +1,77 @@
+# ==============================================================================
+# backend.mk
+# Partition stages from the clock tree to GDS, views and sign-off
+# ==============================================================================
+
+# Read after flow/Makefile.inc, whose directories, stamps and runs it uses.
+
+KLAYOUT        ?= klayout
+ASAP7_DIR      ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+BACKEND_COMMON := flow/load_corners.tcl flow/settings/backend.tcl flow/report_clocks.tcl \
+                  flow/report_corners.tcl flow/report_timing.tcl $(FLOW_COMMON)
+CHANNEL_SDC    := constraints/dce_channel_func.sdc $(SDC_COMMON)
+
+.PHONY: cts-channel route-channel gds-channel views-channel signoff-channel
+
+cts-channel:   $(CHANNEL_DIR)/cts.odb
+route-channel: $(CHANNEL_DIR)/routed.odb
+gds-channel:   $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds
+views-channel: $(CHANNEL_DIR)/views/dce_channel.lef
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+$(CHANNEL_DIR)/cts.sha1: $(CHANNEL_DIR)/placed.odb flow/cts.tcl flow/settings/dce_channel.tcl \
+    $(CHANNEL_SDC) $(BACKEND_COMMON) FORCE
+	$(call write_stamp,$(PNR_RUN))
+
+$(CHANNEL_DIR)/cts.odb: $(CHANNEL_DIR)/cts.sha1
+	$(call run_logged,$(CHANNEL_ENV) $(PNR_RUN) flow/cts.tcl,$(CHANNEL_DIR)/cts.log)
+
+$(CHANNEL_DIR)/route.sha1: $(CHANNEL_DIR)/cts.odb flow/route.tcl flow/settings/dce_channel.tcl \
+    $(CHANNEL_SDC) $(BACKEND_COMMON) FORCE
+	$(call write_stamp,$(PNR_RUN))
+
+$(CHANNEL_DIR)/routed.odb: $(CHANNEL_DIR)/route.sha1
+	$(call run_logged,$(CHANNEL_ENV) $(PNR_RUN) flow/route.tcl,$(CHANNEL_DIR)/route.log)
+
+# ------------------------------------------------------------------------------
+# Final layout
+# ------------------------------------------------------------------------------
+
+$(CHANNEL_DIR)/final.def: $(CHANNEL_DIR)/routed.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call run_logged,$(CHANNEL_ENV) $(PNR_RUN) flow/finish.tcl,$(CHANNEL_DIR)/finish.log)
+
+# The fakeram has no drawn layout and stays an empty cell.
+GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(ASAP7_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def flow/stream_gds.py
+	$(call run_logged,$(KLAYOUT) -zz -r flow/stream_gds.py \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd gds_file=$@ \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_files="$(GDS_CELLS)",$(CHANNEL_DIR)/gds.log)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# One session a corner, since a view written with several corners loaded
+# takes the slow corner's clock-to-output.
+ROUTED_VIEWS := $(CHANNEL_DIR)/views/dce_channel.lef $(CHANNEL_DIR)/views/dce_channel_slow.lib \
+                $(CHANNEL_DIR)/views/dce_channel_typical.lib $(CHANNEL_DIR)/views/dce_channel_fast.lib
+
+$(ROUTED_VIEWS) &: $(CHANNEL_DIR)/routed.odb flow/views.tcl $(CHANNEL_SDC) $(FLOW_COMMON)
+	$(call run_logged,$(CHANNEL_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_ss.log)
+	$(call run_logged,$(CHANNEL_ENV) FLOW_CORNER=TT $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_tt.log)
+	$(call run_logged,$(CHANNEL_ENV) FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_ff.log)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# A whole run of the partition takes 10 to 30 minutes.
+signoff-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds $(CHANNEL_DIR)/synth.v
+	$(SIGNOFF) run signoff/dce_channel.toml -j $(FLOW_THREADS) --out build/signoff/dce_channel
