@@ -8,7 +8,8 @@ design  = "designs/dce_channel.json"
 
 [files]
 synth = "build/dce_channel/synth.v"
-def   = "build/dce_channel/placed.def"
+def   = "build/dce_channel/final.def"
+gds   = "build/dce_channel/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -42,7 +43,7 @@ model = ["macros/fakeregfile_128x64.v"]
 
 # Scan flops, chains and the scan_en tree are added by the layout scripts.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "SDFH*/SE" = 0 }
 ports  = ["scan_in*", "scan_out*", "scan_en"]
 stage  = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched after global placement"
@@ -98,3 +99,37 @@ output_ns = [0.0, 6.000]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 2
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hs_req"]
+reason = "register handshake toggle from clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "Gray pointers of the egress FIFO, each stepping once a cycle at most"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["hs_write", "hs_stream", "hs_index", "hs_wdata"]
+reason = "handshake fields held stable while the request is open, used only after its synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.entry_data", "u_fifo.entry_strb", "u_fifo.entry_addr", "u_fifo.entry_user", "u_fifo.entry_stream"]
+reason = "FIFO entries written a full pointer crossing before the read side selects them"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["hs_wdata"]
+reason = "the register port carries whole words; STREAM_CTRL uses only RESTART and RESUME_LINE"
+
