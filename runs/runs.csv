@@ -19,3 +19,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 021-channel-first-route,dce_channel,global route,0.021,0.0,0.010,2,,10700
 021-channel-first-route,dce_channel,route,0.028,0.0,0.0095,0,0,10700
 022-channel-first-signoff,dce_channel,signoff,0.034,0.0,0.009,,0,10700
+023-channel-route-after-restitch-fix,dce_channel,route,0.0198,0.0,0.0089,0,0,10700
