@@ -30,6 +30,9 @@ PNR_RUN       = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
 # Simulation of a file list: $(SIM_RUN) -f LIST --top TB --seed N
 SIM_RUN       = $(SIM) sim
 
+# Options of one simulation: $(call SIM_OPTIONS,LIST,TOP,SEED)
+SIM_OPTIONS   = -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps
+
 # Equivalence of a layout netlist: $(EQUIV_JOB) WORK TOP SYNTH NETLIST HINTS CLOCKS RESETS RTL
 EQUIV_JOB     = FLOW_THREADS=$(FLOW_THREADS) tclsh tools/equiv.tcl
 
