@@ -100,7 +100,8 @@
   "model": "model/dce_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dce_channel"
   ],
   "platform": "asap7",
   "flow": {
