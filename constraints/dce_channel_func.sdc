@@ -20,9 +20,8 @@ set_clock_uncertainty -hold  10 [get_clocks {clk_core clk_pcie}]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Functional mode holds both test inputs low, so every flop takes its data pin
-# and every clock gate follows its enable.
-set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds scan enable low, so every flop takes its data pin and
+# every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

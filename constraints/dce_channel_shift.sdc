@@ -20,9 +20,7 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 # ------------------------------------------------------------------------------
 
 # Shift mode selects the scan path of every flop and holds every clock gate
-# open. scan_mode has no logic in the partition and is held for the same state
-# as at the top.
-set_case_analysis 1 [get_ports scan_mode]
+# open. The scan clock itself is selected at the top's clock roots.
 set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

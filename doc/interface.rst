@@ -487,7 +487,6 @@ eg_addr        58    out  clk_pcie  GPU address bits 63:6
 eg_data        512   out  clk_pcie  line data
 eg_strb        64    out  clk_pcie  byte strobes
 eg_user        34    out  clk_pcie  user field as m_axi_awuser
-scan_mode      1     in   .         scan mode
 scan_en        1     in   .         scan enable
 scan_in        4     in   scan      chain inputs
 scan_out       4     out  scan      chain outputs (low until stitched)

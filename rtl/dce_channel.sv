@@ -40,7 +40,6 @@ module dce_channel
   output logic [M_USER_BITS-1:0]  eg_user,
 
   // Scan
-  input  logic                    scan_mode,
   input  logic                    scan_en,
   input  logic [3:0]              scan_in,
   output logic [3:0]              scan_out

@@ -265,7 +265,6 @@ module dce_top
     .eg_data       (eg_data[0]),
     .eg_strb       (eg_strb[0]),
     .eg_user       (eg_user[0]),
-    .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0])
@@ -297,7 +296,6 @@ module dce_top
     .eg_data       (eg_data[1]),
     .eg_strb       (eg_strb[1]),
     .eg_user       (eg_user[1]),
-    .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4])
@@ -329,7 +327,6 @@ module dce_top
     .eg_data       (eg_data[2]),
     .eg_strb       (eg_strb[2]),
     .eg_user       (eg_user[2]),
-    .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8])
@@ -361,7 +358,6 @@ module dce_top
     .eg_data       (eg_data[3]),
     .eg_strb       (eg_strb[3]),
     .eg_user       (eg_user[3]),
-    .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12])

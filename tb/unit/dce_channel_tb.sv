@@ -108,7 +108,6 @@ module dce_channel_tb;
     .eg_data       (eg_data),
     .eg_strb       (eg_strb),
     .eg_user       (eg_user),
-    .scan_mode     (1'b0),
     .scan_en       (1'b0),
     .scan_in       (4'h0),
     .scan_out      (scan_out)
