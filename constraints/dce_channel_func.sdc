@@ -81,12 +81,11 @@ set_input_delay 0 -clock clk_core $handshake_inputs
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-# The chains shift only in shift mode, so here the scan ports hold still. They
-# are bounded to one core cycle and have no hold check.
+# The chains shift only in shift mode, so here the scan inputs hold still.
+# They are bounded to one core cycle and have no hold check. Each scan_out is
+# gated by scan_en and stays low.
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
-set_max_delay 1000 -ignore_clock_latency -to   $scan_outputs
 set_false_path -hold -from $scan_inputs
-set_false_path -hold -to   $scan_outputs
 set_input_delay  0 -clock clk_core $scan_inputs
 set_output_delay 0 -clock clk_core $scan_outputs
 

@@ -9,6 +9,11 @@ source flow/settings/backend.tcl
 
 set results $::env(FLOW_RESULTS)
 
+# The router's own commands, behind procedures of the tools' hook file
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

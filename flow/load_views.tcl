@@ -8,6 +8,11 @@ source flow/settings/$::env(FLOW_LEVEL).tcl
 
 set results $::env(FLOW_RESULTS)
 
+# The router's own commands, behind procedures of the tools' hook file
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef

@@ -28,10 +28,11 @@ stitch_scan_chains $scan_chain_count 1
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
-# Case analysis holds scan_en in functional mode, and repair would leave its
-# ten thousand scan and gate pins on one net. -case_ports gives it a tree.
+# Case analysis holds scan_en in functional mode, and plain repair would leave
+# its ten thousand scan and gate pins on one net, so the held ports get trees
+# too.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_held_ports
 detailed_placement
 check_placement -verbose
 

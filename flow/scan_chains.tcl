@@ -87,6 +87,9 @@ proc chain_sink {bterm} {
     if {[string match TIE* $master] || [string match SDFH* $master]} {
       return $sink
     }
+    if {[string match scan_out_gate* [$inst getName]]} {
+      return [$inst findITerm A]
+    }
     if {![is_buffer $inst]} {
       return "NULL"
     }
@@ -128,6 +131,23 @@ proc free_scan_ports {block} {
     }
   }
   return [lsort -integer -index 0 $ports]
+}
+
+# Each chain reaches its scan_out port through an AND gate with scan_en, so
+# the port stays low in functional mode. The last flop of a chain may have no
+# reset, and may run on another clock than the one that times the port.
+proc scan_out_gate {block index sink} {
+  if {[regexp {dbITerm$} $sink] && [string match scan_out_gate* [[$sink getInst] getName]]} {
+    return $sink
+  }
+  set master [[ord::get_db] findMaster $::scan_out_gate_cell]
+  set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  $sink disconnect
+  $sink connect $gated
+  [$gate findITerm Y] connect $gated
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  return [$gate findITerm A]
 }
 
 # One chain for each clock root, and the rest to the roots with the longest
@@ -220,6 +240,7 @@ proc stitch_scan_chains {chain_count by_location} {
         $scan_input connect $previous
         set previous [[$inst findITerm QN] getNet]
       }
+      set sink [scan_out_gate $block $index $sink]
       $sink disconnect
       $sink connect $previous
 

@@ -49,6 +49,9 @@ set tap_master   TAPCELL_ASAP7_75t_R
 # DFFHQx4 has no scan twin, and scan flops come only from the swap.
 set dont_use     {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFLQ*}
 
+# Each chain's end reaches its scan_out port through this gate with scan_en.
+set scan_out_gate_cell AND2x2_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Wires
 # ------------------------------------------------------------------------------
