@@ -104,10 +104,12 @@ scan_mode     1     in     1 selects scan_clk at the root of every clock
 scan_en       1     in     1 selects the scan path of every scan flop and holds
                            every clock gate open
 scan_in       20    in     chain inputs
-scan_out      20    out    chain outputs (low until the chains are stitched)
+scan_out      20    out    chain outputs, low while scan_en is 0
 ============= ===== ====== =====================================================
 
-In functional operation scan_mode and scan_en are 0.
+In functional operation scan_mode and scan_en are 0. Each chain reaches its
+scan_out port through an AND gate with scan_en, so scan_out is 0 in functional
+operation whatever state the chain's last flop holds.
 
 3.2 Ingress AXI4 slave (s_axi\_, clk_pcie)
 -----------------------------------------
@@ -489,5 +491,5 @@ eg_strb        64    out  clk_pcie  byte strobes
 eg_user        34    out  clk_pcie  user field as m_axi_awuser
 scan_en        1     in   .         scan enable
 scan_in        4     in   scan      chain inputs
-scan_out       4     out  scan      chain outputs (low until stitched)
+scan_out       4     out  scan      chain outputs, low while scan_en is 0
 ============== ===== ==== ========= ==========================================
