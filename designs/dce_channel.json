@@ -84,7 +84,8 @@
       "+test=reset_all",
       "+test=gates",
       "+test=regs",
-      "+test=linked"
+      "+test=linked",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

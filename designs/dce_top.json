@@ -93,7 +93,8 @@
       "+test=reset_all",
       "+test=gates",
       "+test=regs",
-      "+test=linked"
+      "+test=linked",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

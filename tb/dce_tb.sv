@@ -207,6 +207,11 @@ module dce_tb;
   int           response_ready_percent;
   bit           egress_always_ready;
   int           egress_ready_percent;
+  bit           egress_address_stall;
+  bit           egress_data_stall;
+  bit           egress_response_hold;
+  int           egress_open;
+  int           egress_open_most;
   bit           credit_always_ready;
   int           credit_low_cycles;
   int           egress_error_write;
@@ -969,6 +974,7 @@ module dce_tb;
       egress_data_queue.delete();
       egress_response_queue.delete();
       egress_response_busy = 0;
+      egress_open = 0;
       m_axi_bvalid <= 1'b0;
       last_awvalid = 1'b0;
       last_wvalid  = 1'b0;
@@ -1009,6 +1015,10 @@ module dce_tb;
       // Handshakes
       if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) begin
         egress_address_queue.push_back(last_address);
+        egress_open++;
+        if (egress_open > egress_open_most) begin
+          egress_open_most = egress_open;
+        end
       end
       if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
         egress_data_queue.push_back(last_data);
@@ -1037,9 +1047,10 @@ module dce_tb;
       if (egress_response_busy && m_axi_bready === 1'b1) begin
         void'(egress_response_queue.pop_front());
         egress_response_busy = 0;
+        egress_open--;
         m_axi_bvalid <= 1'b0;
       end
-      if (!egress_response_busy && egress_response_queue.size() > 0
+      if (!egress_response_busy && !egress_response_hold && egress_response_queue.size() > 0
           && egress_response_queue[0].due_cycle <= 64'(pcie_cycles)) begin
         m_axi_bvalid <= 1'b1;
         m_axi_bid    <= egress_response_queue[0].id;
@@ -1052,8 +1063,8 @@ module dce_tb;
       m_axi_awready <= 1'b1;
       m_axi_wready  <= 1'b1;
     end else begin
-      m_axi_awready <= ($urandom_range(99) < egress_ready_percent);
-      m_axi_wready  <= ($urandom_range(99) < egress_ready_percent);
+      m_axi_awready <= !egress_address_stall && ($urandom_range(99) < egress_ready_percent);
+      m_axi_wready  <= !egress_data_stall && ($urandom_range(99) < egress_ready_percent);
     end
   end
 
@@ -1938,6 +1949,80 @@ module dce_tb;
     writer_limit[0] = MAX_STREAM_LINES;
   endtask
 
+  // A stream register access whose handshake a window reset ends, with the
+  // reset swept over the access from its address phase on. An access
+  // answered with ERROR has no effect, and one answered OKAY has its whole
+  // effect.
+  task automatic handshake_reset_test(input bit core, input bit pcie);
+    int          stream;
+    bit          write;
+    real         offset_ns;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit          error;
+    bit          read_error;
+    bit          good;
+    int          errors_seen;
+    int          okays_seen;
+
+    pass_active = 0;
+    errors_seen = 0;
+    okays_seen  = 0;
+    for (int step = 0; step < 46; step++) begin
+      write     = step < 23;
+      offset_ns = (step % 23 < 16) ? real'(step % 23) : 16.0 + 4.0 * real'(step % 23 - 16);
+      stream    = step % NUM_STREAMS;
+      old_value = ctrl_value(100 + step, 0);
+      new_value = ctrl_value(600 + step, 0);
+      write_register(stream_register(stream, REG_CTRL), old_value, "STREAM_CTRL before a handshake reset");
+
+      // Both branches wake at the same clk_fab edge, the one before the
+      // address phase.
+      fork
+        begin
+          if (write) begin
+            ahb_write(stream_register(stream, REG_CTRL), new_value, error);
+          end else begin
+            ahb_read(stream_register(stream, REG_COUNT), value, error);
+          end
+        end
+        begin
+          @(posedge clk_fab);
+          #(0.3 + offset_ns);
+          assert_resets(core, pcie, 0);
+          #(RESET_MIN_NS);
+          release_resets();
+        end
+      join
+      if (error) begin
+        errors_seen++;
+      end else begin
+        okays_seen++;
+      end
+
+      good = 0;
+      for (int attempt = 0; attempt < 20 && !good; attempt++) begin
+        #(20.0);
+        ahb_read(stream_register(stream, REG_CTRL), value, read_error);
+        good = !read_error;
+      end
+      if (!good) begin
+        fail($sformatf("STREAM_CTRL %0d is not readable after a handshake reset", stream));
+      end else if (write && value !== (error ? old_value : new_value)) begin
+        fail($sformatf("STREAM_CTRL %0d write %s with the reset %0.0f ns into it reads %h", stream,
+                       error ? "answered ERROR" : "answered OKAY", offset_ns, value));
+      end else if (!write && value !== old_value) begin
+        fail($sformatf("STREAM_CTRL %0d reads %h after a read cut by a reset", stream, value));
+      end
+    end
+    $display("BENCH HANDSHAKE RESETS core %b pcie %b: %0d accesses answered ERROR, %0d OKAY", core, pcie,
+             errors_seen, okays_seen);
+    if (errors_seen == 0 || okays_seen == 0) begin
+      fail("the handshake reset sweep did not reach both outcomes");
+    end
+  endtask
+
   task automatic test_reset(input bit core, input bit pcie, input bit fab);
     int count;
     bit done;
@@ -1964,6 +2049,9 @@ module dce_tb;
     #(SETTLE_NS);
     if (done) begin
       check_final_status();
+    end
+    if ((core || pcie) && !fab) begin
+      handshake_reset_test(core, pcie);
     end
   endtask
 
@@ -2213,6 +2301,80 @@ module dce_tb;
     end
   endtask
 
+  // ===========================================================================
+  // Test: limits
+  // ===========================================================================
+
+  // Each port in turn stops taking what the engine offers: write responses
+  // held back until egress runs out of open writes, m_axi address and data
+  // refused apart, s_axi responses and credit messages not taken.
+  task automatic backpressure_driver(input int my_pass);
+    int phase;
+    phase = 0;
+    while (pass_active && pass_id == my_pass && !pass_complete()) begin
+      #(300.0 + real'($urandom_range(500)));
+      case (phase % 5)
+        0: begin
+          egress_response_hold = 1;
+          #(200.0 + real'($urandom_range(400)));
+          egress_response_hold = 0;
+        end
+        1: begin
+          egress_address_stall = 1;
+          #(40.0 + real'($urandom_range(200)));
+          egress_address_stall = 0;
+        end
+        2: begin
+          egress_data_stall = 1;
+          #(40.0 + real'($urandom_range(200)));
+          egress_data_stall = 0;
+        end
+        3: begin
+          response_ready_percent = 0;
+          #(100.0 + real'($urandom_range(300)));
+          response_ready_percent = 85;
+        end
+        default: begin
+          credit_low_cycles = 200 + $urandom_range(400);
+        end
+      endcase
+      phase++;
+    end
+  endtask
+
+  // Lengths and header fields at their limits, under backpressure
+  task automatic test_limits();
+    string names [2];
+    bit    done;
+    set_random_traffic();
+    names = '{"lengths", "limits"};
+    foreach (names[index]) begin
+      if (index > 0) begin
+        window_reset(1, 0);
+      end
+      load_case(names[index]);
+      start_pass();
+      fork
+        backpressure_driver(pass_id);
+      join_none
+      if ((count_memory[3] & 32'h1) != 0) begin
+        fork
+          restart_poller(pass_id);
+        join_none
+      end
+      wait_pass_done(150000.0, done);
+      #(SETTLE_NS);
+      if (done) begin
+        check_final_status();
+      end
+    end
+    $display("BENCH BACKPRESSURE %0d m_axi writes open at most, %0d credit messages merged", egress_open_most,
+             credit_merged);
+    if (credit_merged == 0) begin
+      fail("no credit message was merged while credit_ready was low");
+    end
+  endtask
+
   // One depth case for the depth the design was built with
   task automatic test_depth();
     set_random_traffic();
@@ -2303,6 +2465,11 @@ module dce_tb;
     response_ready_percent = 100;
     egress_always_ready    = 1;
     egress_ready_percent   = 100;
+    egress_address_stall   = 0;
+    egress_data_stall      = 0;
+    egress_response_hold   = 0;
+    egress_open            = 0;
+    egress_open_most       = 0;
     credit_always_ready    = 1;
     credit_low_cycles      = 0;
     egress_error_write     = -1;
@@ -2425,6 +2592,8 @@ module dce_tb;
       test_linked();
     end else if (test_name == "depth") begin
       test_depth();
+    end else if (test_name == "limits") begin
+      test_limits();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end

@@ -31,6 +31,9 @@ EXTENSION_RUNS = 16
 
 HEADER_KINDS   = ["magic", "comp_zero", "comp_big", "decomp_zero", "decomp_big", "dest_align"]
 
+# Body bytes in the header's line
+HEADER_LINE_BODY = dm.LINE_BYTES - dm.HEADER_BYTES
+
 
 def dest_base(stream):
     return (0x40 + stream) << 36
@@ -562,6 +565,285 @@ def case_extension():
     return case
 
 
+def last_run_chunk(encoder, literal_count, nibble):
+    """A good chunk whose last token carries a match nibble, which the parser
+    ignores, after a prefix of random length."""
+    builder = encoder.builder()
+    builder.fill(lz.SHORT_SHAPE, encoder.rng.randint(0, 160))
+    token = len(builder.body)
+    builder.finish(literal_count)
+    builder.body[token] |= nibble
+    encoder.chunk_from(builder, note=f"last run of {literal_count} literals, match nibble {nibble}")
+
+
+def long_run_chunk(encoder, runs, last):
+    """A literal run whose extension holds runs bytes of 255, in the last
+    sequence or followed by a match."""
+    rng = encoder.rng
+    builder = encoder.builder()
+    literal_count = 15 + 255 * runs + rng.randint(0, 254)
+    if last:
+        builder.finish(literal_count)
+    else:
+        offset = builder.fit_offset(rng.randint(1, 4096), literal_count)
+        builder.match(literal_count, offset, rng.randint(4, 40))
+        builder.finish(rng.randint(0, 8))
+    place = "last sequence" if last else "before a match"
+    encoder.chunk_from(builder, note=f"literal extension of {runs} bytes 255, {place}")
+
+
+def long_match_chunk(encoder, runs):
+    """A match length whose extension holds runs bytes of 255."""
+    rng = encoder.rng
+    builder = encoder.builder()
+    literal_count = rng.randint(1, 8)
+    offset = builder.fit_offset(rng.randint(1, 4096), literal_count)
+    builder.match(literal_count, offset, lz.MIN_MATCH + 15 + 255 * runs + rng.randint(0, 254))
+    builder.finish(rng.randint(0, 8))
+    encoder.chunk_from(builder, note=f"match extension of {runs} bytes 255")
+
+
+def end_match_chunk(encoder, extension_bytes, short):
+    """Error 11 on a last sequence whose match has extension_bytes extension
+    bytes. A short chunk also states a D above its output."""
+    rng = encoder.rng
+    builder = encoder.builder()
+    builder.fill(lz.SHORT_SHAPE, rng.randint(0, 200))
+    literal_count = rng.randint(0, 10)
+    if len(builder.buffer) + literal_count == 0:
+        literal_count = 1
+    offset = builder.fit_offset(rng.randint(1, 4096), literal_count)
+    match_len = lz.MIN_MATCH + 15 + 255 * (extension_bytes - 1) + rng.randint(0, 254)
+    builder.match(literal_count, offset, match_len)
+    decomp_len = builder.produced + (rng.randint(1, 30) if short else 0)
+    encoder.chunk_from(builder, decomp_len=decomp_len, error=True,
+                       note=f"error 11 after {extension_bytes} match extension bytes")
+
+
+def match_extension_overrun_chunk(encoder, literal_count, extension_bytes):
+    """Error 10 on match extension bytes of 255 that run to the end of C, after
+    a sequence of literal_count literals and a valid offset."""
+    rng = encoder.rng
+    builder = encoder.builder()
+    builder.fill(lz.SHORT_SHAPE, rng.randint(0, 200))
+    if len(builder.buffer) + literal_count == 0:
+        literal_count = 1
+    literals = builder.literals(literal_count)
+    builder.body.append((min(literal_count, 15) << 4) | 15)
+    if literal_count >= 15:
+        builder.body += lz.length_extension(literal_count - 15)
+    builder.body += literals
+    builder.buffer += literals
+    offset = builder.fit_offset(rng.randint(1, 4096), 0)
+    builder.body += offset.to_bytes(2, "little")
+    builder.body += bytes([255] * extension_bytes)
+    decomp_len = builder.produced + rng.randint(20, 300)
+    encoder.chunk_from(builder, decomp_len=decomp_len, error=True,
+                       note=f"error 10 in {extension_bytes} match extension bytes after {literal_count} literals")
+
+
+def saturated_chunk(encoder, kind):
+    """A length of more than 131,071 bytes: a match past D (error 12), or a
+    literal run past C (error 10)."""
+    rng = encoder.rng
+    builder = encoder.builder()
+    builder.fill(lz.SHORT_SHAPE, rng.randint(0, 100))
+    runs = 515 + rng.randint(0, 5)
+    if kind == "match":
+        literal_count = rng.randint(1, 8)
+        offset = builder.fit_offset(rng.randint(1, 4096), literal_count)
+        before = builder.produced
+        builder.match(literal_count, offset, lz.MIN_MATCH + 15 + 255 * runs + rng.randint(0, 254))
+        builder.finish(rng.randint(0, 8))
+        decomp_len = before + literal_count + rng.randint(1, 600)
+        del builder.buffer[builder.start + decomp_len:]
+    else:
+        builder.body.append(0xF0)
+        builder.body += bytes([255] * runs) + bytes([rng.randint(0, 254)])
+        kept = rng.randint(1, 120)
+        literals = builder.literals(kept)
+        builder.body += literals
+        builder.buffer += literals
+        decomp_len = builder.produced + rng.randint(1, 600)
+    encoder.chunk_from(builder, decomp_len=decomp_len, error=True,
+                       note=f"{kind} length of {runs} bytes 255")
+
+
+def case_lengths():
+    case = Case("lengths")
+    last_runs = [16, 32, 48, 64, 80, 96, 128, 160, 255, 256, 270, 300]
+    for stream in range(dm.NUM_STREAMS):
+        encoder = lz.StreamEncoder(seed=8000 + stream, dest_base=dest_base(stream))
+        rng = encoder.rng
+        encoder.good_chunk(rng.randint(64, 300))
+        for index, literal_count in enumerate(last_runs):
+            last_run_chunk(encoder, literal_count + (rng.randint(1, 15) if index % 3 == 2 else 0),
+                           (index + stream) % 16)
+        long_run_chunk(encoder, 16 + stream % 4, last=False)
+        long_run_chunk(encoder, 16 + (stream + 2) % 4, last=True)
+        long_match_chunk(encoder, 16 + (stream + 1) % 4)
+        for extension_bytes in range(1, 5):
+            end_match_chunk(encoder, extension_bytes, short=extension_bytes % 2 == stream % 2)
+            encoder.good_chunk(rng.randint(16, 200))
+        for literal_count in [0, 1, 3, 7, 8, 12, 15, 20]:
+            match_extension_overrun_chunk(encoder, literal_count, rng.randint(1, 20))
+            encoder.good_chunk(rng.randint(16, 200))
+        saturated_chunk(encoder, "match" if stream % 2 == 0 else "literal")
+        encoder.good_chunk(rng.randint(16, 200))
+        case.lines[stream] = encoder.lines
+    case.text = [
+        "Lengths: last sequences of 16 to 315 literals whose token carries a match nibble,",
+        "which is ignored; literal runs and match lengths with 16 to 19 extension bytes of 255;",
+        "error 11 after a match with 1 to 4 extension bytes; error 10 in match extension bytes",
+        "that run to the end of C after 0 to 20 literals; and a length over 131,071 bytes,",
+        "a match past D (12) on even streams and a literal run past C (10) on odd streams.",
+    ]
+    return case
+
+
+def scramble_header(encoder, first_line):
+    """Random flag bits 1 to 15 and reserved bytes in a chunk's header, which
+    the parser ignores."""
+    rng = encoder.rng
+    header = bytearray(encoder.lines[first_line])
+    flags = int.from_bytes(header[4:6], "little")
+    flags = (flags & 1) | (rng.randrange(1 << 15) << 1)
+    header[4:6] = flags.to_bytes(2, "little")
+    header[6:8] = rng.randbytes(2)
+    header[24:32] = rng.randbytes(8)
+    encoder.lines[first_line] = bytes(header)
+
+
+def fault_header_chunk(encoder, faults):
+    """A header with several faults, of which the first in the order magic, C,
+    D, destination is reported."""
+    rng = encoder.rng
+    comp_len = HEADER_LINE_BODY - rng.randint(0, 20)
+    decomp_len = rng.randint(64, 4096)
+    dest = encoder.dest
+    magic = dm.CHUNK_MAGIC
+    if "magic" in faults:
+        magic ^= 1 << rng.randrange(32)
+    if "comp" in faults:
+        comp_len = rng.choice([0, dm.MAX_COMP_LEN + 1])
+    if "decomp" in faults:
+        decomp_len = rng.choice([0, dm.MAX_DECOMP_LEN + 1])
+    if "dest" in faults:
+        dest += rng.randint(1, 63)
+    body = rng.randbytes(HEADER_LINE_BODY)
+    lines = lz.make_chunk(body, decomp_len, dest, magic=magic, comp_len=comp_len, line_count=1)
+    return encoder.commit(lines, note="header faults " + " and ".join(faults))
+
+
+def offset_bound_chunks(encoder):
+    """A match at exactly the valid history after a history reset, then one
+    byte beyond it (error 9)."""
+    rng = encoder.rng
+    literal_count = rng.randint(1, 40)
+    builder = encoder.builder(history_reset=True)
+    builder.match(literal_count, literal_count, rng.randint(4, 30))
+    builder.finish(rng.randint(0, 8))
+    encoder.chunk_from(builder, history_reset=True, note=f"offset {literal_count} with {literal_count} bytes of history")
+
+    literal_count = rng.randint(1, 14)
+    builder = encoder.builder(history_reset=True)
+    literals = builder.literals(literal_count)
+    builder.body.append((literal_count << 4) | 4)
+    builder.body += literals
+    builder.buffer += literals
+    builder.body += (literal_count + 1).to_bytes(2, "little")
+    builder.body += rng.randbytes(rng.randint(0, 40))
+    encoder.chunk_from(builder, decomp_len=literal_count + 8 + rng.randint(0, 20), history_reset=True,
+                       error=True, note=f"offset {literal_count + 1} with {literal_count} bytes of history")
+
+
+def full_offset_chunk(encoder):
+    """A match at offset 4,096 once the history holds 4,096 bytes."""
+    rng = encoder.rng
+    while len(encoder.history) < dm.HISTORY_BYTES:
+        encoder.good_chunk(rng.randint(1000, 2000))
+    builder = encoder.builder()
+    builder.match(rng.randint(0, 8), dm.MAX_OFFSET, rng.randint(4, 40))
+    builder.match(0, dm.MAX_OFFSET, rng.randint(8, 40))
+    builder.finish(rng.randint(0, 8))
+    encoder.chunk_from(builder, note="offsets of 4096")
+
+
+def largest_output_chunk(encoder, full_body):
+    """D of 65,536 from a short body, or with full_body a body of exactly
+    65,536 bytes as well."""
+    rng = encoder.rng
+    builder = encoder.builder(history_reset=True)
+    if full_body:
+        for literal_count in range(65400, 60000, -1):
+            match_len = dm.MAX_DECOMP_LEN - literal_count
+            if lz.encoded_size(literal_count, match_len) + 1 == dm.MAX_COMP_LEN:
+                break
+        else:
+            raise ValueError("no body of 65,536 bytes")
+    else:
+        literal_count = rng.randint(1, 8)
+        match_len = dm.MAX_DECOMP_LEN - literal_count
+    builder.match(literal_count, rng.randint(1, literal_count if literal_count < 64 else 4096), match_len)
+    note = f"D 65536, C {len(builder.body) + 1}"
+    builder.finish(0)
+    encoder.chunk_from(builder, history_reset=True, note=note)
+
+
+def case_limits():
+    case = Case("limits")
+    fault_sets = [("magic", "comp"), ("magic", "decomp", "dest"), ("comp", "decomp"), ("comp", "dest"),
+                  ("decomp", "dest"), ("magic", "comp", "decomp", "dest")]
+    for stream in range(dm.NUM_STREAMS):
+        encoder = lz.StreamEncoder(seed=9000 + stream, dest_base=(0xFFF0 + stream) << 48)
+        rng = encoder.rng
+
+        # Good chunks with ignored header fields and boundary offsets
+        for index in range(6):
+            first = len(encoder.lines)
+            encoder.good_chunk(good_length(rng), history_reset=index == 3)
+            scramble_header(encoder, first)
+        offset_bound_chunks(encoder)
+        full_offset_chunk(encoder)
+
+        # Header faults, alone at one past the limit and together
+        for kind in ("comp", "decomp"):
+            first = len(encoder.lines)
+            comp_len = dm.MAX_COMP_LEN + 1 if kind == "comp" else HEADER_LINE_BODY
+            decomp_len = dm.MAX_DECOMP_LEN + 1 if kind == "decomp" else 64
+            lines = lz.make_chunk(rng.randbytes(HEADER_LINE_BODY), decomp_len, encoder.dest, comp_len=comp_len,
+                                  line_count=1)
+            encoder.commit(lines, note=f"header error {kind} 65537")
+            case.restart(stream, first + 1)
+            encoder.good_chunk(good_length(rng))
+        for faults in fault_sets[stream % 3::3]:
+            first = fault_header_chunk(encoder, faults)
+            case.restart(stream, first + 1)
+            encoder.good_chunk(good_length(rng))
+
+        # A restart behind the stopped line releases nearly a whole ring
+        if stream in (0, 3, 4, 7):
+            first = encoder.header_error_chunk(HEADER_KINDS[stream % len(HEADER_KINDS)], line_count=1)
+            encoder.skipped_lines(dm.LINE_MODULUS - 3 - 1)
+            case.restart(stream, first + dm.LINE_MODULUS - 3)
+            encoder.good_chunk(good_length(rng), history_reset=True)
+
+        # Largest D, and on stream 5 the largest C too
+        if stream in (1, 5, 6):
+            largest_output_chunk(encoder, full_body=stream == 5)
+            encoder.good_chunk(good_length(rng))
+        case.lines[stream] = encoder.lines
+    case.text = [
+        "Limits: good chunks with random flag bits 1 to 15 and reserved header bytes, and",
+        "destinations with the top address bits set; matches at exactly the valid history",
+        "after a history reset and one byte beyond it (9); offsets of 4096 with a full history;",
+        "C and D of 65,537 and headers with two to four faults, each restarted at the next line;",
+        "on streams 0, 3, 4 and 7 a restart 3 lines behind the stopped line, which releases",
+        "1,021 lines; D of 65,536 on streams 1, 5 and 6, with C of 65,536 on stream 5.",
+    ]
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -573,6 +855,8 @@ CASES = {
     "linked": case_linked,
     "overrun": case_overrun,
     "extension": case_extension,
+    "lengths": case_lengths,
+    "limits": case_limits,
 }
 
 
