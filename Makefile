@@ -9,12 +9,15 @@ include tools/tools.mk
 include flow/Makefile.inc
 -include tb/Makefile.inc
 -include flow/backend.mk
+-include scripts/sim.mk
+-include scripts/sta.mk
+-include scripts/power.mk
 
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
 LEVELS   := dce_channel dce_top
 
-.PHONY: ci model-test cases-check lock bench-signoff early early-top-synth model
+.PHONY: ci model-test cases-check lock bench-signoff early early-top-synth model signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -40,14 +43,15 @@ cases-check:
 lock:
 	$(SIGNOFF) lock
 
-# The testbench on the RTL at both levels, and the mutants over the whole
-# design at the top; each run gets its own folder.
+# The testbench and its coverage on the RTL at both levels, and the mutants
+# over the whole design at the top; each run gets its own folder. Coverage
+# counts from the RTL freeze on.
 MUTANT_CORES ?= 12
 
 bench-signoff:
-	$(SIGNOFF) run signoff/dce_channel.toml --only lock,design,bench \
+	$(SIGNOFF) run signoff/dce_channel.toml --only lock,design,bench,coverage -j $(MUTANT_CORES) \
 	  --out build/signoff-bench/dce_channel
-	$(SIGNOFF) run signoff/dce_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) \
+	$(SIGNOFF) run signoff/dce_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES) \
 	  --out build/signoff-bench/dce_top
 
 early: early-channel early-top
@@ -63,3 +67,28 @@ early-top-synth: $(TOP_DIR)/synth.v $(CHANNEL_DIR)/dce_channel.lef
 
 model:
 	$(MAKE) -C model/murphi model BUILD=$(CURDIR)/build/model
+
+# ------------------------------------------------------------------------------
+# Sign-off of every level (outside CI)
+# ------------------------------------------------------------------------------
+
+# Every level from its RTL to GDS and views, the sign-off command at the
+# partition and then at the top, and the project's own scripts. Each step runs
+# even after another has failed, and the target fails unless the command says
+# SIGNOFF PASS at both levels and every script passes.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top
+SIGNOFF_SCRIPTS := scan-shift four-state layout-figures idle-power
+
+signoff:
+	@failed=""; \
+	$(MAKE) $(SIGNOFF_LAYOUTS) || failed="$$failed layout"; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff-$$level.log; \
+	  tail -n 1 build/signoff-$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"
