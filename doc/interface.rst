@@ -130,7 +130,7 @@ s_axi_wvalid   1     in   data valid
 s_axi_wready   1     out  data ready
 s_axi_wdata    512   in   one line
 s_axi_wstrb    64    in   must be all ones
-s_axi_wlast    1     in   last beat
+s_axi_wlast    1     in   last beat (not used; beats are counted from s_axi_awlen)
 s_axi_bvalid   1     out  response valid
 s_axi_bready   1     in   response ready
 s_axi_bid      4     out  ID of the burst
@@ -187,7 +187,7 @@ The AHB-Lite slave port is listed below.
 Port           Width Dir  Description
 ============== ===== ==== ========================================================
 ahb_hsel       1     in   slave select
-ahb_haddr      12    in   byte address
+ahb_haddr      12    in   byte address (bits 1:0 are ignored)
 ahb_htrans     2     in   transfer type (NONSEQ and SEQ start a transfer)
 ahb_hwrite     1     in   1 for a write
 ahb_hsize      3     in   must be 2 (32 bits)

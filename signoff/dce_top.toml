@@ -64,3 +64,131 @@ output_ns = [0.0, 6.000]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "pcie_rst_n", "fab_rst_n"]
+reason = "each reset pin clears only its reset synchronisers in the clock control unit, one for every domain that it resets"
+
+# Window pointers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.frontier_gray", "u_ingress.freed_gray", "u_dispatch.release_gray"]
+reason = "Gray-coded window pointers, each a register stepping at most one line a cycle of its own clock"
+
+# Gate requests and status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dispatch.ch_gate_req"]
+reason = "registered gate request of each channel, which also opens its clk_pcie gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.bresp_error"]
+reason = "sticky response error for STATUS.BRESP_ERR, cleared only by a core or pcie reset"
+
+# Register handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_channel*.hs_ack"]
+reason = "acknowledge toggle of each channel's register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.hs_req"]
+to     = ["u_clock_ctrl.g_hs_sync[*].u_req_sync.stage1"]
+reason = "request toggle, which holds the channel's clk_core gate open while the handshake is in flight"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.hs_req"]
+to     = ["u_channel*.hs_req"]
+reason = "request toggle into the partition, whose two-flop synchroniser lies inside the hardened block and is listed in the partition's own configuration"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.hs_write", "u_regs.hs_stream", "u_regs.hs_index", "u_regs.hs_wdata"]
+to     = ["u_channel*.hs_write", "u_channel*.hs_stream", "u_channel*.hs_index", "u_channel*.hs_wdata"]
+reason = "handshake fields, set a clk_fab cycle before the request toggles and held until the acknowledge returns. The partition reads them only after its own synchroniser has passed the toggle, inside the hardened block where this level cannot see it."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_channel*.hs_rdata"]
+to     = ["u_regs.ahb_hrdata"]
+reason = "read data, registered with the acknowledge toggle and held until the next request, loaded only once the synchronised acknowledge matches the request"
+
+# Channel lines into egress
+[[crossing]]
+scheme = "other"
+from   = ["u_channel*.eg_addr", "u_channel*.eg_data", "u_channel*.eg_strb", "u_channel*.eg_stream", "u_channel*.eg_user"]
+to     = ["u_egress.head", "u_egress.spare"]
+reason = "egress FIFO entries, written on clk_core a full write pointer crossing before eg_valid offers them and selected by the clk_pcie read pointer. The pointer synchroniser and the entry select lie inside the hardened block, whose own configuration lists the entries as qualified."
+
+# Scan ports in functional mode
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_channel*.scan_in"]
+reason = "scan_in reaches only the scan inputs of the partitions' flops, which scan_en deselects in functional mode"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_channel*.scan_out"]
+to     = ["scan_out"]
+reason = "each partition gates its scan_out with scan_en, so the port stays low in functional mode"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Fixed fields of the ports
+[[allow]]
+what   = "constant_output"
+names  = ["credit_data[10]", "credit_data[11]", "credit_data[12]", "credit_data[13]",
+          "credit_data[14]", "credit_data[15]", "credit_data[16]", "credit_data[17]",
+          "credit_data[18]", "credit_data[19]", "credit_data[20]", "credit_data[21]",
+          "credit_data[22]", "credit_data[23]", "credit_data[24]", "credit_data[25]",
+          "credit_data[26]", "credit_data[27]", "credit_data[28]"]
+reason = "bits 28:10 of a credit message are zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]",
+          "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "every egress write is a whole 64-byte line at an aligned address"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wlast"]
+reason = "every egress burst is one INCR beat of 64 bytes"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]"]
+reason = "ingress answers only OKAY (0) or SLVERR (2)"
+
+# Inputs unused by the protocol
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are 32-bit words accessed with ahb_hsize 2, so their addresses are word aligned"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and differ only in bit 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid"]
+reason = "responses are only counted and checked for errors, so their ID is not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wlast"]
+reason = "ingress counts each burst's beats from s_axi_awlen, as AXI4 lets a slave do, so the last beat is known without it"
