@@ -78,7 +78,7 @@ model:
 # SIGNOFF PASS at both levels and every script passes.
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top
-SIGNOFF_SCRIPTS := scan-shift four-state layout-figures idle-power
+SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power
 
 signoff:
 	@failed=""; \
