@@ -2424,9 +2424,9 @@ module dce_tb;
     clk_pcie   = 1'b0;
     clk_fab    = 1'b0;
     scan_clk   = 1'b0;
-    core_rst_n = 1'b0;
-    pcie_rst_n = 1'b0;
-    fab_rst_n  = 1'b0;
+    core_rst_n = 1'b1;
+    pcie_rst_n = 1'b1;
+    fab_rst_n  = 1'b1;
     core_assert_ns = 0.0;
     pcie_assert_ns = 0.0;
     fab_assert_ns  = 0.0;
@@ -2542,6 +2542,12 @@ module dce_tb;
     end
 
     start_clocks();
+
+    // The reset pins fall before the first clock edge rather than start low,
+    // so that every reset synchroniser sees a falling edge whatever value a
+    // two-state start gives the pins.
+    #(DRIVE_DELAY_NS);
+    assert_resets(1, 1, 1);
 
     // Watchdog
     if (test_name == "window" || test_name == "gates") begin
