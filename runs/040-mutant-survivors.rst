@@ -155,3 +155,30 @@ together in Verilator. All eleven runs pass in Verilator and in the
 simulator with seed 1, and the errors, gates and linked runs also with seeds
 2 to 4 in Verilator. The depth runs at 40 and 64 bytes passed in the
 simulator only. Coverage and the netlist runs were not part of this check.
+
+5. Survivors after the coverage runs
+====================================
+
+Two later rounds of tests (port backpressure, resets across register
+handshakes, length limits) left the draw's score at 26 of 30 and 19 of 20, with
+the same five survivors. Each changes nothing that the interface defines:
+
+========= ==================================================================
+Mutant    Effect
+========= ==================================================================
+16, 18    ch_idle reads idle one cycle early; the gate request is held for
+          8 cycles after the channel last reported busy, and ch_idle drives
+          nothing else
+22, 23    a regional gate stays open, as with scan_en; every register behind
+          it holds its value through its own enable
+103       the channel that egress serves first after a reset changes; the
+          order between channels is free
+========= ==================================================================
+
+A bench check of the gates was tried and cannot stand. The design check of
+the sign-off command refuses a bench that reaches inside the design
+(``bench/inside``), and the mutants are simulated on a flattened netlist whose
+internal nets have generated names. At the ports, mutants 22 and 23 change
+only the wait states of a register read to an idle channel: 4 instead of 5 in
+8 of 32 random start states, inside the 4 to 7 that the interface allows. The
+idle-power script is where a gate held open shows.
