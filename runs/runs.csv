@@ -21,3 +21,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022-channel-first-signoff,dce_channel,signoff,0.034,0.0,0.009,,0,10700
 023-channel-route-after-restitch-fix,dce_channel,route,0.0198,0.0,0.0089,0,0,10700
 024-channel-signoff-second,dce_channel,signoff,0.0267,0.0,0.0089,,0,7778
+025-channel-signoff-pass,dce_channel,signoff,0.0372,0.0,0.0092,,0,7850
