@@ -1,6 +1,6 @@
 # ==============================================================================
 # backend.mk
-# Partition stages from the clock tree to GDS, views and sign-off
+# Stages of both levels from the clock tree to GDS, views and sign-off
 # ==============================================================================
 
 # Read after flow/Makefile.inc, whose directories, stamps and runs it uses.
@@ -12,6 +12,7 @@ BACKEND_COMMON := flow/load_corners.tcl flow/settings/backend.tcl flow/report_cl
 CHANNEL_SDC    := constraints/dce_channel_func.sdc $(SDC_COMMON)
 
 .PHONY: cts-channel route-channel gds-channel views-channel signoff-channel
+.PHONY: trunk-top cts-top groute-top route-top gds-top views-top signoff-top
 
 cts-channel:   $(CHANNEL_DIR)/cts.odb
 route-channel: $(CHANNEL_DIR)/routed.odb
@@ -75,3 +76,81 @@ $(ROUTED_VIEWS) &: $(CHANNEL_DIR)/routed.odb flow/views.tcl $(CHANNEL_SDC) $(FLO
 # A whole run of the partition takes 10 to 30 minutes.
 signoff-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds $(CHANNEL_DIR)/synth.v
 	$(SIGNOFF) run signoff/dce_channel.toml -j $(FLOW_THREADS) --out build/signoff/dce_channel
+
+# ------------------------------------------------------------------------------
+# Top: trunks, leaf trees and routing
+# ------------------------------------------------------------------------------
+
+TOP_SDC   := constraints/dce_top_func.sdc constraints/dce_top_shift.sdc $(SDC_COMMON)
+TOP_BLOCK := $(TOP_BLOCK_VIEWS) $(filter %.lib,$(TOP_BLOCK_LIBS))
+
+trunk-top:  $(TOP_DIR)/trunk.odb
+cts-top:    $(TOP_DIR)/cts.odb
+groute-top: $(TOP_DIR)/groute.odb
+route-top:  $(TOP_DIR)/routed.odb
+gds-top:    $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+views-top:  $(TOP_DIR)/views/dce_top.lef
+
+$(TOP_DIR)/trunk.sha1: $(TOP_DIR)/placed.odb $(TOP_BLOCK) flow/trunk_dce_top.tcl \
+    flow/settings/dce_top.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call write_stamp,$(PNR_RUN))
+
+$(TOP_DIR)/trunk.odb: $(TOP_DIR)/trunk.sha1
+	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/trunk_dce_top.tcl,$(TOP_DIR)/trunk.log)
+
+$(TOP_DIR)/cts.sha1: $(TOP_DIR)/trunk.odb $(TOP_BLOCK) flow/cts_dce_top.tcl \
+    flow/settings/dce_top.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call write_stamp,$(PNR_RUN))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha1
+	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/cts_dce_top.tcl,$(TOP_DIR)/cts.log)
+
+# Global routing is judged on its own database before the detailed router
+# starts.
+$(TOP_DIR)/groute.sha1: $(TOP_DIR)/cts.odb $(TOP_BLOCK) flow/groute_dce_top.tcl \
+    flow/settings/dce_top.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call write_stamp,$(PNR_RUN))
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha1
+	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/groute_dce_top.tcl,$(TOP_DIR)/groute.log)
+
+$(TOP_DIR)/route.sha1: $(TOP_DIR)/groute.odb $(TOP_BLOCK) flow/route_dce_top.tcl \
+    flow/settings/dce_top.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call write_stamp,$(PNR_RUN))
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.sha1
+	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/route_dce_top.tcl,$(TOP_DIR)/route.log)
+
+# ------------------------------------------------------------------------------
+# Top: final layout, views and sign-off
+# ------------------------------------------------------------------------------
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/routed.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/finish.tcl,$(TOP_DIR)/finish.log)
+
+# The partition's routed layout is merged in as the dce_channel cell, and the
+# reorder macros stay empty cells as the fakeram does. The reader takes a
+# relative path from the DEF's folder, so the partition's files go in whole.
+TOP_GDS_LEFS  := $(GDS_LEFS) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(abspath $(CHANNEL_DIR)/views/dce_channel.lef)
+TOP_GDS_CELLS := $(GDS_CELLS) $(abspath $(CHANNEL_DIR)/final.gds)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/stream_gds.py
+	$(call run_logged,$(KLAYOUT) -zz -r flow/stream_gds.py \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd gds_file=$@ \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_files="$(TOP_GDS_CELLS)",$(TOP_DIR)/gds.log)
+
+# One session a corner, each with the partition's view of that corner.
+TOP_VIEWS := $(TOP_DIR)/views/dce_top.lef $(TOP_DIR)/views/dce_top_slow.lib \
+             $(TOP_DIR)/views/dce_top_typical.lib $(TOP_DIR)/views/dce_top_fast.lib
+CHANNEL_LEF := $(CHANNEL_DIR)/views/dce_channel.lef
+
+$(TOP_VIEWS) &: $(TOP_DIR)/routed.odb $(TOP_BLOCK) flow/views.tcl $(TOP_SDC) $(FLOW_COMMON)
+	$(call run_logged,$(TOP_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_ss.log)
+	$(call run_logged,$(TOP_ENV) FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_typical.lib" \
+	  FLOW_CORNER=TT $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_tt.log)
+	$(call run_logged,$(TOP_ENV) FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_fast.lib" \
+	  FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_ff.log)
+
+# A whole run of the top takes longer than the partition's, most of it in DRC.
+signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v $(TOP_VIEWS)
+	$(SIGNOFF) run signoff/dce_top.toml -j $(FLOW_THREADS) --out build/signoff/dce_top

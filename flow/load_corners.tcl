@@ -19,6 +19,19 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 
+# Hardened partitions at the top, with a timing view for each corner
+proc block_libs {corner} {
+  if {![info exists ::env(FLOW_BLOCK_LIBS)]} {
+    return {}
+  }
+  return [list [dict get $::env(FLOW_BLOCK_LIBS) $corner]]
+}
+if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
+  foreach {lef lib} $::env(FLOW_BLOCK_VIEWS) {
+    read_lef $lef
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
@@ -30,7 +43,7 @@ foreach role {slow fast} corner {SS FF} {
   foreach lib [corner_libs $corner] {
     read_liberty -corner $role $lib
   }
-  foreach lib $macro_libs {
+  foreach lib [concat $macro_libs [block_libs $corner]] {
     read_liberty -corner $role $lib
   }
 }
@@ -51,7 +64,8 @@ proc read_modes {} {
   foreach role {slow fast} corner {SS FF} {
     if {"shift_$role" ni $scenes} {
       set_mode shift
-      define_scene shift_$role -mode shift -liberty [concat [corner_libs $corner] $::macro_libs]
+      define_scene shift_$role -mode shift \
+        -liberty [concat [corner_libs $corner] $::macro_libs [block_libs $corner]]
     }
   }
   read_sdc -mode shift $::level_sdc_shift

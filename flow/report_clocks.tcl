@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # Nets of a clock's network from its root net, through buffers and inverters,
-# and through clock gates where asked.
+# and through clock gates and the top's clock muxes where asked.
 proc clock_nets {root through_gates} {
   set found {}
   set open [list $root]
@@ -18,7 +18,7 @@ proc clock_nets {root through_gates} {
       }
       set master [[[$iterm getInst] getMaster] getName]
       set passes [expr {[string match BUF* $master] || [string match INV* $master]}]
-      if {$through_gates && [string match ICG* $master]} {
+      if {$through_gates && ([string match ICG* $master] || [string match AO22* $master])} {
         set passes 1
       }
       if {!$passes} {
@@ -127,4 +127,101 @@ proc report_clock_tree {stage} {
     puts "clocks: $line"
   }
   report_clock_latency > $::results/${stage}_latency.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Trunk latency
+# ------------------------------------------------------------------------------
+
+# Nets of the clock trunks, which carry the trunk's routing rule
+proc trunk_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Regional gates are the clock gates that drive a block's pin directly.
+proc regional_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach net [clock_nets [[$inst findITerm GCLK] getNet] 0] {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend loads $iterm
+        }
+      }
+    }
+    if {[llength $loads]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Block pins behind a gate, through the buffers of its tree
+proc gate_block_pins {gate} {
+  set pins {}
+  foreach net [clock_nets [[$gate findITerm GCLK] getNet] 0] {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Late arrival at each regional gate's clock pin and at the block pins behind
+# it, in both modes at both corners, and the spread of each clock's gates.
+proc report_trunk {stage} {
+  set lines {}
+  set gates [regional_gates]
+  foreach scene {slow fast shift_slow shift_fast} {
+    set_mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
+    set gate_times {}
+    foreach gate $gates {
+      set clock_pin [get_pins [[$gate findITerm CLK] getName]]
+      foreach clock [lmap clock [get_clocks *] {get_name $clock}] {
+        set times [rise_arrival $scene $clock $clock_pin]
+        if {[llength $times]} {
+          break
+        }
+      }
+      if {![llength $times]} {
+        lappend lines [format "%-10s %-40s no arrival" $scene [$gate getName]]
+        continue
+      }
+      set gate_late [lindex $times 1]
+      set block_late {}
+      foreach iterm [gate_block_pins $gate] {
+        lappend block_late [lindex [rise_arrival $scene $clock [get_pins [$iterm getName]]] 1]
+        set block_pin [$iterm getName]
+      }
+      set name [expr {[llength $block_late] == 1 ? $block_pin : "[llength $block_late] macro clock pins"}]
+      lappend lines [format "%-10s %-8s gate %6.1f  block pin %6.1f  %s" $scene $clock $gate_late \
+        [tcl::mathfunc::max {*}$block_late] $name]
+      dict lappend gate_times $clock $gate_late
+    }
+    dict for {clock times} $gate_times {
+      lappend lines [format "%-10s %-8s gates %d, latest %6.1f, spread %5.1f" $scene $clock [llength $times] \
+        [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+  }
+  set_mode func
+
+  set channel [open $::results/${stage}_trunk.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line $lines {
+    puts "trunk: $line"
+  }
 }

@@ -12,6 +12,11 @@ read_db $results/routed.odb
 set ::sdc_for_views 1
 set ::clock_tree_built 1
 read_constraints $level_sdc_func
+
+# scan_en stays free in the view, so that the gated scan outputs keep their
+# arcs and the top can time its scan ports in both modes. The top holds
+# scan_en by case analysis in its own functional mode.
+unset_case_analysis [get_ports scan_en]
 source $rc_file
 set views $results/views
 file mkdir $views

@@ -22,3 +22,12 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 023-channel-route-after-restitch-fix,dce_channel,route,0.0198,0.0,0.0089,0,0,10700
 024-channel-signoff-second,dce_channel,signoff,0.0267,0.0,0.0089,,0,7778
 025-channel-signoff-pass,dce_channel,signoff,0.0372,0.0,0.0092,,0,7850
+060-top-placement-on-routed-views,dce_top,placement,-0.0103,-0.14,,,,91345
+060-top-placement-on-routed-views,dce_top,placement,-0.0233,-0.34,,,,90860
+061-top-clock-trunks,dce_top,cts,0.0043,0.0,0.0099,,,
+062-top-global-route-overflow,dce_top,global route,-0.262,-18.95,0.0069,12929,,
+062-top-global-route-overflow,dce_top,global route,-0.0064,-0.0076,0.0106,1636,,
+062-top-global-route-overflow,dce_top,global route,0.0118,0.0,0.0102,17,,
+065-top-route-and-views,dce_top,route,0.0081,0.0,0.0096,17,0,91113
+065-top-route-and-views,dce_top,signoff,0.0167,0.0,-0.0025,,,
+065-top-route-and-views,dce_top,route,0.0760,0.0,0.0130,2,0,91163

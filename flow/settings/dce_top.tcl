@@ -36,11 +36,17 @@ set bus_band_depth    60.0
 
 # Two groups of eight east of ingress, each as two rows of four columns with
 # pins facing west to ingress. A column leaves a pin channel for hold buffers.
+# The macro's pins are 24 nm squares on its west edge. Columns whose edge lay
+# 30 nm east of an M5 track routed clean, while others left shorts between
+# the pin vias along the edge, so every column is set to that offset: the
+# column pitch (14.688 um) and the group gap are whole multiples of 0.432 um,
+# on which the sites and the M5 tracks repeat, and the start puts the first
+# column at 83.646 um.
 set macro_master      fakeregfile_128x64
-set macro_x_start     0.16
-set macro_pin_channel 6.0
+set macro_x_start     0.15966
+set macro_pin_channel 6.328
 set macro_row_gap     2.16
-set macro_group_gap   10.0
+set macro_group_gap   10.368
 set macro_row_halo    1.08
 
 # ------------------------------------------------------------------------------
@@ -94,10 +100,67 @@ set scan_chain_count  4
 # Placement and routing
 # ------------------------------------------------------------------------------
 
+# The strip's own cells cover about a fifth of it, so placement spreads them
+# well below the partitions' density to keep the wiring around dispatch and
+# egress within the layers' capacity. The global router keeps a twentieth of
+# each layer free, a quarter of the partition's share, for the same reason.
 set signal_layers     M2-M7
 set clock_layers      M4-M6
 set top_routing_layer M7
-set place_density     0.60
+set place_density     0.35
+set top_route_adjustment  0.05
+
+# Single-track overflows at a few dozen gcell edges, such as over the reorder
+# macros where M6 is the only layer across, are left to the detailed router,
+# which then has to finish without markers. More stops the flow at global
+# routing.
+set groute_overflow_limit 50
+
+# Sign-off's fast corner read a scan hop between the two clk_pcie leaf trees
+# 12 ps below the flow's extraction, so hold repair at the top keeps 20 ps
+# rather than the partition's 10.
+set top_hold_margin       20
+
+# ------------------------------------------------------------------------------
+# Clock trunks
+# ------------------------------------------------------------------------------
+
+# Each trunk runs east and west this far below the partitions' south edges,
+# on M6 with its legs on M5, at twice the width and spacing of those layers.
+# The regional gates stand in the rows just below each partition clock pin.
+set trunk_core_depth  7.0
+set trunk_pcie_depth  11.0
+set gate_depth        1.6
+set trunk_layers      M5-M6
+set trunk_buffer      BUFx16f_ASAP7_75t_SL
+set trunk_step        130.0
+
+# Gates of one clock are brought within one step of one another by these
+# buffers ahead of the earliest gate. The clk_core and clk_fab muxes stand
+# beside the scan_clk pin and wait for the clk_pcie mux in longer chains.
+set gate_balance_buffer BUFx2_ASAP7_75t_SL
+set gate_balance_ps     12
+set gate_balance_max    6
+set scan_balance_max    24
+
+# ------------------------------------------------------------------------------
+# Leaf trees
+# ------------------------------------------------------------------------------
+
+# The top's registers fall into groups around their units, each with a leaf
+# root of its own at its middle: clk_pcie has ingress in the west and egress
+# at the centre. They are clocked with the partitions' registers, which lie a
+# port arrival and half the partition's own tree behind the pin, and each
+# leaf root is delayed to that mean in steps of one of these buffers.
+set leaf_groups       {clk_core 1 clk_pcie 2}
+set leaf_delay_buffer BUFx4_ASAP7_75t_SL
+set leaf_step_ps      15
+set leaf_steps_max    16
+
+# The reorder macros' read clocks are held this far ahead of dispatch. Their
+# inputs need 50 ps of hold, and their 218 ps read time covers the registers
+# that capture the read data.
+set macro_clock_lead  80
 
 # ------------------------------------------------------------------------------
 # Pictures
