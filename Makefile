@@ -59,7 +59,8 @@ early: early-channel early-top
 # CI places only the partition, so the top's early run reads its synthesized
 # netlist, with the partition's views from its placed abstract.
 early-top-synth: $(TOP_DIR)/synth.v $(CHANNEL_DIR)/dce_channel.lef
-	$(SIGNOFF) run signoff/dce_top.toml --early $(TOP_DIR)/synth.v --out $(EARLY_DIR)/dce_top
+	$(SIGNOFF) run signoff/dce_top.toml --early $(TOP_DIR)/synth.v -D channel_views=$(CHANNEL_DIR) \
+	  --out $(EARLY_DIR)/dce_top
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)

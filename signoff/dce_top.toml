@@ -6,9 +6,13 @@
 include = "signoff/dce_top.limits.toml"
 design  = "designs/dce_top.json"
 
+[vars]
+channel_views = "build/dce_channel/views"
+
 [files]
 synth = "build/dce_top/synth.v"
-def   = "build/dce_top/placed.def"
+def   = "build/dce_top/final.def"
+gds   = "build/dce_top/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -34,12 +38,13 @@ model = ["macros/fakeregfile_128x64.v"]
 name  = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
 
-# The hardened partition, by its views
+# The hardened partition, by the views of its routed layout. The early run
+# in CI takes the placed partition's abstract (-D channel_views=build/dce_channel).
 [[macro]]
 name = "dce_channel"
-lef  = "build/dce_channel/dce_channel.lef"
-gds  = "build/dce_channel/dce_channel.gds"
-lib  = { slow = "build/dce_channel/dce_channel_slow.lib", typical = "build/dce_channel/dce_channel_typical.lib", fast = "build/dce_channel/dce_channel_fast.lib" }
+lef  = "$channel_views/dce_channel.lef"
+gds  = "build/dce_channel/final.gds"
+lib  = { slow = "$channel_views/dce_channel_slow.lib", typical = "$channel_views/dce_channel_typical.lib", fast = "$channel_views/dce_channel_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan and port budgets
@@ -51,6 +56,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*", "scan_en"]
 stage  = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched after global placement"
+
+# In functional mode the scan outputs stay low, and are held to the clock's
+# mean arrival.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
 
 # Shift mode holds every port to the scan clock's budgets.
 [[timing.port]]
