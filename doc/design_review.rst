@@ -101,25 +101,37 @@ their record under runs/.
      - high
      - clk_core on M6 with legs on M5, no clock on M7; dispatch and egress at
        the centre; a 55 um bus band on M4 and M6 free of macros.
-     - floorplan check script; top global-route overflow; trunk report
+     - floorplan check script; top global-route overflow; trunk report.
+       Run 063: band 60.0 um, macros 32.7 um clear of it, pins on their
+       sides and layers, 2,475 of 7,425 M7 tracks reserved, no clock wire on
+       M7; run 062: overflow 12,929 gcell edges on the first route, 2 on the
+       last
    * - R11
      - The insertion budget met 600 ps with no margin.
      - medium
      - At most 270 ps to the partition ports, 300 ps inside.
-     - insertion script and trunk report at both corners
+     - insertion script and trunk report at both corners. Runs 061 and
+       080: insertion at most 466 ps at SS; regional gates at 235 to 244 ps,
+       over the 225 ps budget; partition ports at most 270 ps
    * - R12
      - Skew allowances added to 105 ps against 100 ps.
      - medium
      - 70 ps inside a partition, gates within 25 ps, a window for the top's
        leaves.
-     - skew script on flat timing
+     - skew script on flat timing. Run 080 (clock tree stage, estimated
+       wires): gates within 5 ps, 51 ps inside each partition, but 125 ps
+       across the hierarchy and 96 ps among the top's sinks at SS, because
+       the reorder macros' read clocks run 80 ps ahead (open)
    * - R13
      - Hold buffers at the reorder macros' inputs could outgrow the top's cell
        estimate.
      - medium
      - Write masks tied high, macros facing their drivers, macro clock pins on
        the register tree.
-     - top cell count by class after the first routed hold repair
+     - top cell count by class after the first routed hold repair. Run
+       064: 6,454 hold buffers, 55 of them at the reorder macros; the top's
+       own cells come to 48,977 against the planned 15,000, mostly bus
+       buffering (21,014) and input hold at the AXI ports (3,949)
    * - R14
      - The 2-line egress FIFO's round trip leaves about 1 ns of 16 ns.
      - medium
