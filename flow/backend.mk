@@ -12,7 +12,7 @@ BACKEND_COMMON := flow/load_corners.tcl flow/settings/backend.tcl flow/report_cl
 CHANNEL_SDC    := constraints/dce_channel_func.sdc $(SDC_COMMON)
 
 .PHONY: cts-channel route-channel gds-channel views-channel signoff-channel
-.PHONY: trunk-top cts-top groute-top route-top gds-top views-top signoff-top
+.PHONY: trunk-top cts-top groute-top route-top eco-top gds-top views-top signoff-top
 
 cts-channel:   $(CHANNEL_DIR)/cts.odb
 route-channel: $(CHANNEL_DIR)/routed.odb
@@ -88,6 +88,7 @@ trunk-top:  $(TOP_DIR)/trunk.odb
 cts-top:    $(TOP_DIR)/cts.odb
 groute-top: $(TOP_DIR)/groute.odb
 route-top:  $(TOP_DIR)/routed.odb
+eco-top:    $(TOP_DIR)/eco.odb
 gds-top:    $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 views-top:  $(TOP_DIR)/views/dce_top.lef
 
@@ -121,12 +122,21 @@ $(TOP_DIR)/route.sha1: $(TOP_DIR)/groute.odb $(TOP_BLOCK) flow/route_dce_top.tcl
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.sha1
 	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/route_dce_top.tcl,$(TOP_DIR)/route.log)
 
+# The routed database is rebuffered on the scan_en and scan_mode trees, and
+# the final layout and views are written from the result.
+$(TOP_DIR)/eco.sha1: $(TOP_DIR)/routed.odb $(TOP_BLOCK) flow/eco_dce_top.tcl \
+    flow/settings/dce_top.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call write_stamp,$(PNR_RUN))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha1
+	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/eco_dce_top.tcl,$(TOP_DIR)/eco.log)
+
 # ------------------------------------------------------------------------------
 # Top: final layout, views and sign-off
 # ------------------------------------------------------------------------------
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/routed.odb flow/finish.tcl $(FLOW_COMMON)
-	$(call run_logged,$(TOP_ENV) $(PNR_RUN) flow/finish.tcl,$(TOP_DIR)/finish.log)
+$(TOP_DIR)/final.def: $(TOP_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco $(PNR_RUN) flow/finish.tcl,$(TOP_DIR)/finish.log)
 
 # The partition's routed layout is merged in as the dce_channel cell, and the
 # reorder macros stay empty cells as the fakeram does. The reader takes a
@@ -144,11 +154,11 @@ TOP_VIEWS := $(TOP_DIR)/views/dce_top.lef $(TOP_DIR)/views/dce_top_slow.lib \
              $(TOP_DIR)/views/dce_top_typical.lib $(TOP_DIR)/views/dce_top_fast.lib
 CHANNEL_LEF := $(CHANNEL_DIR)/views/dce_channel.lef
 
-$(TOP_VIEWS) &: $(TOP_DIR)/routed.odb $(TOP_BLOCK) flow/views.tcl $(TOP_SDC) $(FLOW_COMMON)
-	$(call run_logged,$(TOP_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_ss.log)
-	$(call run_logged,$(TOP_ENV) FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_typical.lib" \
+$(TOP_VIEWS) &: $(TOP_DIR)/eco.odb $(TOP_BLOCK) flow/views.tcl $(TOP_SDC) $(FLOW_COMMON)
+	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_ss.log)
+	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_typical.lib" \
 	  FLOW_CORNER=TT $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_tt.log)
-	$(call run_logged,$(TOP_ENV) FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_fast.lib" \
+	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_fast.lib" \
 	  FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_ff.log)
 
 # A whole run of the top takes longer than the partition's, most of it in DRC.

@@ -5,7 +5,9 @@
 
 source flow/load_views.tcl
 
-read_db $results/routed.odb
+# The top's last database is its ECO stage's.
+set database [expr {[info exists ::env(FLOW_DATABASE)] ? $::env(FLOW_DATABASE) : "routed"}]
+read_db $results/$database.odb
 
 # The view is written without the ports' driving cell, which it would count
 # into every arc, and with the ports' budgets on the built tree.

@@ -31,3 +31,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 065-top-route-and-views,dce_top,route,0.0081,0.0,0.0096,17,0,91113
 065-top-route-and-views,dce_top,signoff,0.0167,0.0,-0.0025,,,
 065-top-route-and-views,dce_top,route,0.0760,0.0,0.0130,2,0,91163
+066-top-eco-scan-enable,dce_top,eco,-0.2452,-1.5618,0.0092,,0,91045
+066-top-eco-scan-enable,dce_top,signoff,-0.2576,-1.652,0.0106,,0,

@@ -168,3 +168,19 @@ set macro_clock_lead  80
 
 # Pixels across the picture. The cells are drawn only above about 5 px a um.
 set picture_width     960
+
+# ------------------------------------------------------------------------------
+# Test input repair
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the long hops of the scan_en and scan_mode trees at up to
+# 1.7 times the flow's slew (591 ps against 349 ps at 260 um), so a load is
+# rebuffered when it lies farther from its driver than the distance below,
+# as well as when the flow's slew breaks the limit. Chains of new buffers
+# are spaced a little closer, to leave room for legalisation.
+set eco_ports         {scan_en scan_mode}
+set eco_buffer        BUFx4_ASAP7_75t_R
+set eco_max_distance  60.0
+set eco_max_slew      320
+set eco_group_radius  20.0
+set eco_hop_length    50.0
