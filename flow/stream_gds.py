@@ -46,5 +46,9 @@ print("gds: empty cells " + (", ".join(sorted(empty)) or "none"))
 top = layout.top_cells()
 if len(top) != 1:
     sys.exit("gds: %d top cells" % len(top))
-layout.write(gds_file)
+# The GDS carries no dates, so that the same layout streams to the same file
+# and sign-off can match a partition's GDS with the run that judged it.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("gds: wrote %s, top cell %s" % (gds_file, top[0].name))
