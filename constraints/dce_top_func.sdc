@@ -112,14 +112,15 @@ set scan_outputs [get_ports scan_out*]
 # The chains shift only in shift mode, so here the scan ports hold still. They
 # are bounded to one core cycle and have no hold check. The partitions' views
 # keep the arcs of their gated scan outputs, which reach scan_out[15:0]. The
-# outputs take the credit port's budget.
+# outputs keep 100 ps of the bound, since the path from the east partition
+# to the west edge takes about 860 ps.
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_max_delay 1000 -ignore_clock_latency -to   $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to   $scan_outputs
 set_input_delay  0 -clock clk_core $scan_inputs
 set outside [at_mean_arrival clk_core]
-set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -max 100 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # ------------------------------------------------------------------------------

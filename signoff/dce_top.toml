@@ -57,12 +57,13 @@ ports  = ["scan_in*", "scan_out*", "scan_en"]
 stage  = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched after global placement"
 
-# In functional mode the scan outputs stay low. They take the credit port's
-# budget, since sign-off needs an output budget above 0.
+# In functional mode the scan outputs stay low. Sign-off needs an output
+# budget above 0, and the path from the east partition to the west edge
+# leaves room for 100 ps.
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.100]
 
 # Shift mode holds every port to the scan clock's budgets.
 [[timing.port]]
