@@ -12,7 +12,8 @@
 
 The project's own scripts measure what the sign-off command does not. They
 were run on the routed partition of run 025 and on the routed top of commit
-cf36c6f, the layout of the top's whole sign-off run (run 070).
+9b460fc, which adds the ECO stage of run 066 to the layout of the top's whole
+sign-off run (run 070).
 
 .. code-block:: text
 
@@ -39,26 +40,26 @@ four-state, RTL, control outputs        0 unknown            0         pass
 four-state, partitions as netlists      0 unknown            0         pass
 flat timing, setup, func SS             +30.7                0         pass
 flat timing, hold, func FF              +10.7                0         pass
-flat timing, hold, shift FF             +6.5 (u_channel2)    0         pass
-insertion, clk_core / clk_pcie          514.0 / 470.8        600       pass
-skew across the hierarchy, clk_core     126.6                100       fail
-skew across the hierarchy, clk_pcie     24.8                 100       pass
-skew inside the top, clk_core           71.9                 80        pass
+flat timing, hold, shift SS / FF        +18.8 / +10.7        0         pass
+insertion, clk_core / clk_pcie          508.2 / 468.0        600       pass
+skew across the hierarchy, clk_core     129.8                100       fail
+skew across the hierarchy, clk_pcie     25.2                 100       pass
+skew inside the top, clk_core           95.5                 80        fail
 skew inside each partition, clk_core    51.0                 70        pass
-partition-internal insertion            233, within 0.4      300       pass
-regional gates apart, clk_core / pcie   5.0 / 8.2            25        pass
-regional gates from the pin             236.2 to 251.6       225       over
-partition clock ports from the pin      259.1 to 280.9       270       over
-SLVT share, partition / top             6.5% / 8.5%          28%       pass
-utilisation, partition / top            53.4% / 52.9%        53 / 52%  pass
+partition-internal insertion            233.1, within 0.1    300       pass
+regional gates apart, clk_core / pcie   4.4 / 3.8            25        pass
+regional gates from the pin             238.6 to 245.9       225       over
+partition clock ports from the pin      261.7 to 275.1       270       over
+SLVT share, partition / top             6.5% / 9.2%          28%       pass
+utilisation, partition / top, placed    53.4% / 52.9%        53 / 52%  pass
 channels between partitions             3.02 um              12 um     pass
-idle power, engine                      7.99%                15%       pass
+idle power, engine                      8.00%                15%       pass
 idle power, partition                   0.55%                15%       pass
-idle power, top's own cells             45.9%                15%       fail
+idle power, top's own cells             46.3%                15%       fail
 ======================================= ==================== ========= =======
 
 The 225 ps and 270 ps budgets are the plan's shares of the 600 ps insertion
-target, which holds with 86 ps to spare, so the trunk report marks them over
+target, which holds with 92 ps to spare, so the trunk report marks them over
 without a target being missed. The specification's SLVT and channel targets
 hold with wide margins.
 
@@ -67,14 +68,15 @@ hold with wide margins.
 
 The skew across the hierarchy comes from the reorder macros' read clocks,
 which the top's clock stage sets 80 ps ahead of dispatch for the read path:
-they are the earliest sinks at 387 ps against 514 ps for the latest partition
-register. Levelling them with dispatch closes the skew, at a cost in the read
+they are the earliest sinks at 378 ps against 508 ps for the latest partition
+register, and 474 ps for the top's latest register. Levelling them with dispatch closes the skew, at a cost in the read
 path that was not yet measured.
 
-The top's own cells idle at 45.9% of their full load because the top has no
-synthesized clock gates: its wide data registers carry synchronous resets,
-which synthesis does not gate. The engine as a whole idles at 7.99%, since
-each idle channel's regional gates stop its clock.
+The top's own cells idle at 46.3% of their full load because the top has no
+synthesized clock gates (the partition has 1,169). Its wide data registers
+carry synchronous resets, which is the likely reason, not yet confirmed. The engine as a whole idles at 8.00%, since
+each idle channel's regional gates stop its clock. The engine's figure
+was 7.99% on the layout before the ECO stage.
 
 4. Not checked
 ==============

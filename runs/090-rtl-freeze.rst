@@ -30,7 +30,7 @@ CI runs from here on.
 =================================== =============== ===============
 Figure                              dce_channel     dce_top
 =================================== =============== ===============
-bench runs passing                  15 of 15        18 of 18
+bench runs passing                  16 of 16        18 of 18
 lines covered                       99.78%          99.68%
 branches covered                    99.30%          99.33%
 mutants caught, all modules         .               26 of 30
@@ -44,10 +44,11 @@ whole sign-off                      PASS (run 025)  run 070
 The items below were known at the freeze and may call for a reasoned RTL
 change later.
 
-- The top's own registers have no clock gates, because their wide data
-  registers carry synchronous resets and synthesis gates only registers
-  without one. The top's cells idle at 46% of their full-load power, against
-  8.0% for the engine as a whole (the idle-power script, run 080).
+- The top's synthesis inferred no clock gates, against 1,169 in the
+  partition. The top's wide data registers carry synchronous resets, which is
+  the likely cause but was not confirmed. The top's cells idle at 46% of
+  their full-load power, against 8.00% for the engine as a whole (the
+  idle-power script, run 080).
 - The partition's assertion ``in_flight_bounded`` is disabled by a
   registered copy of the core reset, which keeps its random start value until
   the first gated clock edge, so it fires in 3 of 40 idle runs from random
