@@ -33,3 +33,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 065-top-route-and-views,dce_top,route,0.0760,0.0,0.0130,2,0,91163
 066-top-eco-scan-enable,dce_top,eco,-0.2452,-1.5618,0.0092,,0,91045
 066-top-eco-scan-enable,dce_top,signoff,-0.2576,-1.652,0.0106,,0,
+070-top-signoff-first,dce_top,signoff,0.0886,0.0,0.0148,,0,6016
+080-own-signoff-scripts,dce_top,flat timing,0.0307,0.0,0.0107,,,

@@ -9,7 +9,7 @@ recent-output register per stream and four history macros per partition), and
 the output goes straight into GPU memory on a 512-bit AXI4 master, one line per
 clk_pcie cycle. The core clock runs at 1.0 GHz.
 
-![Placed partition](runs/dce_channel_placed.png)
+![Routed top: clock trunks and trees on M5 and M6 below the four partitions](runs/dce_top_routed.png)
 
 The design is specified in doc/: the specification (structure, clocking,
 floorplan and the budgets derived there), the interface (every port, register
@@ -20,51 +20,69 @@ project needs; only its SIGNOFF PASS counts as signed off.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS with its views,
-and one whole sign-off run has been made of an earlier layout of it; the top
-is placed, without a clock tree or routing. The figures below come from commit
-4471d48 (RTL and flow as of that commit) and name the run or record that gave
-each; records are in runs/ and the run table in runs/runs.csv.
+The design is not signed off. The partition passes the whole sign-off run
+(SIGNOFF PASS, run 025, layout of commit f55b90f). The top is routed to GDS
+and views. Its whole run (run 070, layout of commit cf36c6f) failed
+electrical and IR drop and passed the 27 other checks, DRC and LVS among
+them. The ECO stage that followed (run 066) clears electrical on the layout
+of commit 9b460fc, which has not had a whole run yet; its own-script figures
+are given below (run 080). The RTL is frozen at commit 012cfff (runs/090).
+Figures name the run or record that gave them; records are in runs/, the run
+table in runs/runs.csv and the misses in signoff/pending.
 
 The targets and the measured results are listed below.
 
 | Target | Measured | Status | Source |
 |---|---|---|---|
 | Throughput 32.0 bytes a core cycle (four channels) | 32.000, no idle egress cycle in the window | met, for sequences of at least 8 output bytes | bench `test=workload`, runs/030 |
-| Testbench at both levels (sign-off lock, design, bench) | 17 of 17 runs at the top, 15 of 15 at the partition | met | `make ci` |
+| Testbench, coverage 90% of lines and branches | 16 runs at the partition, 18 at the top pass; lines 99.78% / 99.68%, branches 99.30% / 99.33% | met | `make ci`, runs/090 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | met, no margin | runs/040 |
 | Window protocol, Murphi models | both pass; every rule switched off gives a counterexample | met | `make model` |
-| Partition cells, planned 26,000 (RECENT_BYTES 48, nearest at 40 to 64) | 40,000 synthesized, 44,329 placed | over the plan | runs/001, runs/009 |
-| Top's own cells, planned 15,000 | 19,069 synthesized | over the plan | dispatch credit record, runs/011 |
-| Placed setup slack at SS: clk_core -50 ps, clk_pcie -100 ps | partition -43.8 / +384 ps; top +136.7 / +123.3 ps | met | runs/023, runs/011 |
-| Partition routed, setup and hold at SS and FF, both modes | setup +19.8 ps, hold +8.9 ps at worst | met in the flow | runs/023 |
-| Partition insertion 300 ps, skew 70 ps, clock slew 60 ps | 242.5 ps, 57.0 ps, 54.8 ps | met in the flow | runs/023 |
-| Router markers, antennas (partition) | 0, 0 | met | runs/023 |
-| Equivalence of the placed partition with the RTL | proved in about 1 minute | met | runs/050 |
-| Utilisation 53% partition, 52% top; channels 12 um or less | 53.5%, 52.8%; 5.45 um | met | runs/011 |
-| SLVT at most 28% of cells | partition 4.7%, top 5.9% | met | runs/023, runs/011 |
-| Whole sign-off, partition | run 022 on the earlier layout: equiv, rtl, power, ir, structure, crossings, sdc failed | open | runs/022 |
-| Top: clock trunk, routing, GDS, flat timing, IR drop, idle power, scan shift simulation | not run | open | |
-| Insertion 600 ps and skew 100 ps across the hierarchy, regional gates within 25 ps | not measured | open | |
+| Whole sign-off, partition, both modes | SIGNOFF PASS: setup +37.2 ps at SS, hold +9.2 ps at FF, clock pin slew 26.8 ps | met | runs/025 |
+| Whole sign-off, top, both modes | 27 checks pass, DRC and LVS among them; electrical (test-input slew, cleared by the ECO stage) and IR drop fail | open | runs/070, runs/066 |
+| Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +30.7 ps, hold +10.7 ps | met | runs/080 |
+| Insertion at most 600 ps, clk_core and clk_pcie | 508.2 ps and 468.0 ps at SS | met | runs/080 |
+| Skew 100 ps across the hierarchy, 80 ps within a level | clk_core 129.8 ps across, 95.5 ps in the top, 51.0 ps in each partition; clk_pcie 25.2 ps | not met | runs/080 |
+| Regional gates within 25 ps of one another | 4.4 ps (clk_core), 3.8 ps (clk_pcie) | met | runs/080 |
+| Partition-internal insertion 300 ps, equal in all placements | 233.1 ps, within 0.1 ps | met | runs/080 |
+| Gate enables close setup with no multicycle exception | no multicycle path in either level's constraints; sign-off slack passes | met | runs/025, runs/070 |
+| Regional gate and partition port budgets of the plan (225 ps, 270 ps) | gates 238.6 to 245.9 ps, ports 261.7 to 275.1 ps | over | runs/080 |
+| Idle power at most 15% of full load, standard cells | engine 8.00%, partition 0.55%; the top's own cells 46.3% | met for the engine, not for the top alone | runs/080 |
+| SLVT at most 28% of cells | partition 6.5%, top 9.2% | met | runs/080 |
+| Utilisation 53% partition, 52% top; channels 12 um or less | 53.4%, 52.9% placed; 3.02 um | met | runs/080 |
+| Static IR drop 3% per rail (1% partition, 2% top) | partition within its 1%; top 3.42% (VDD) and 3.15% (VSS) at the reorder macros | not met at the top | runs/025, runs/070 |
+| Scan: chains stitched, shift through every chain | 4 chains a partition, 20 at the top; 0 mismatches | met | runs/080 |
+| Top routing M1 to M7, every third M7 track reserved, no clock on M7 | 0 router markers, 0 wire on 2,475 reserved tracks, 2 overflowing edges at global route | met | runs/062, runs/065 |
+| Partition cells, planned 26,000 | 43,168 synthesized, 48,266 routed | over the plan | runs/025, runs/080 |
+| Top's own cells, planned 15,000 | 19,008 synthesized, 48,759 routed | over the plan | runs/064, runs/080 |
 
-Closed: the specification, interface and review table; the reference model and
-its cases; the full RTL at RECENT_BYTES 48; the testbench and its mutants; the
-constraints of both levels and modes; placement of both levels within the
-stage target; the partition's route. Open: the partition's whole sign-off on
-its current layout, everything after placement at the top, the own scripts of
-the first full pass, and the cell counts, which exceed the plan's estimates.
+Closed: the specification, interface and review table; the reference model
+and its cases; the RTL, frozen; the testbench with coverage in CI; the
+partition from RTL to GDS and views with a passing whole sign-off; the top to
+GDS and views; the project's own scan, four-state, flat timing, clock, power,
+cell-mix and utilisation scripts, which `make signoff` runs. Open: the top's
+sign-off misses (IR drop, and a whole run on the layout after the ECO stage),
+the skew across the hierarchy and among the top's sinks, the trunk budgets,
+the top's idle power, unbalanced scan chains (7 flops on each partition's clk_pcie
+chain against about 3,330 on the others, no lockup latches) and the cell
+counts, which exceed the plan's estimates.
 
 ## Test command
 
     make ci
 
 It runs the reference model's tests and the case check, `signoff run --only
-lock,design,bench` at both levels, the flow through global placement of the
-partition with its constraint and supply checks, equivalence of that netlist
-with the RTL, the floorplan and scan check, and `signoff run --early` on both
-levels. `.ci/run` installs what these use and calls it.
+lock,design,bench,coverage` at both levels with the mutants at the top, the
+flow through global placement of the partition with its constraint and
+supply checks, equivalence of that netlist with the RTL, the floorplan and
+scan check, and `signoff run --early` on both levels. `.ci/run` installs what
+these use and calls it. In a clean clone with an empty HOME it passed in 24
+minutes on this machine, with other runs beside it, against an aim of 20.
 
-Other targets: `make model` runs the two Murphi models of the window protocol
-(outside CI), `make bench` runs every testbench run in Verilator and in the
-simulator, `make place-channel` and `make place-top` build the layouts through
-placement.
+Other targets: `make signoff` builds both levels to GDS and views, runs the
+sign-off command at the partition and then at the top, and runs the project's
+own scripts (`scan-shift`, `four-state`, `layout-figures`, `power`); it fails
+unless both levels pass. `make model` runs the two Murphi models of the window
+protocol (outside CI), `make bench` runs every testbench run in Verilator and
+in the simulator, `make gds-channel views-channel gds-top views-top` build
+the layouts and hand-off views, and `make pictures` draws them.
