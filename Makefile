@@ -17,7 +17,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 LEVELS   := dce_channel dce_top
 
-.PHONY: ci model-test cases-check lock bench-signoff early early-top-synth model signoff
+.PHONY: ci model-test cases-check lock bench-signoff early early-top-synth model signoff handoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -93,3 +93,23 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, netlist, LEF, Liberty and SPEF of each corner, and the constraints of
+# both modes, for each level, with the trunk report at the top. The report is
+# handed off whether or not its budgets are met; make signoff judges them.
+HANDOFF_DIR ?= build/handoff
+
+handoff: gds-channel views-channel gds-top views-top
+	$(MAKE) trunk-report || echo "handoff: the trunk report misses its budgets"
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp build/$$level/views/* $(HANDOFF_DIR)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(SDC_COMMON) $(HANDOFF_DIR)/$$level/; \
+	done
+	cp $(STA_DIR)/trunk_report.txt $(HANDOFF_DIR)/dce_top/

@@ -85,4 +85,7 @@ own scripts (`scan-shift`, `four-state`, `layout-figures`, `power`); it fails
 unless both levels pass. `make model` runs the two Murphi models of the window
 protocol (outside CI), `make bench` runs every testbench run in Verilator and
 in the simulator, `make gds-channel views-channel gds-top views-top` build
-the layouts and hand-off views, and `make pictures` draws them.
+the layouts and views, `make handoff` collects the hand-off views of both
+levels (GDS, netlist, LEF, Liberty and SPEF at each corner, the constraints
+of both modes and the trunk report) in build/handoff, and `make pictures`
+draws the layouts.
