@@ -35,7 +35,7 @@ The targets and the measured results are listed below.
 | Target | Measured | Status | Source |
 |---|---|---|---|
 | Throughput 32.0 bytes a core cycle (four channels) | 32.000, no idle egress cycle in the window | met, for sequences of at least 8 output bytes | bench `test=workload`, runs/030 |
-| Testbench, coverage 90% of lines and branches | 16 runs at the partition, 18 at the top pass; lines 99.78% / 99.68%, branches 99.30% / 99.33% | met | `make ci`, runs/090 |
+| Testbench, coverage 90% of lines and branches | bench items 16 of 16 at the partition, 18 of 18 at the top; lines 99.78% / 99.68%, branches 99.30% / 99.33% | met | `make ci`, runs/090 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | met, no margin | runs/040 |
 | Window protocol, Murphi models | both pass; every rule switched off gives a counterexample | met | `make model` |
 | Whole sign-off, partition, both modes | SIGNOFF PASS: setup +37.2 ps at SS, hold +9.2 ps at FF, clock pin slew 26.8 ps | met | runs/025 |
@@ -63,9 +63,13 @@ GDS and views; the project's own scan, four-state, flat timing, clock, power,
 cell-mix and utilisation scripts, which `make signoff` runs. Open: the top's
 sign-off misses (IR drop, and a whole run on the layout after the ECO stage),
 the skew across the hierarchy and among the top's sinks, the trunk budgets,
-the top's idle power, unbalanced scan chains (7 flops on each partition's clk_pcie
-chain against about 3,330 on the others, no lockup latches) and the cell
-counts, which exceed the plan's estimates.
+the top's idle power, unbalanced scan chains (7 flops on each partition's
+clk_pcie chain against about 3,330 on the others, no lockup latches) and the
+cell counts, which exceed the plan's estimates. `make signoff` has not yet
+run end to end from a clean checkout; its parts were run one by one (runs
+025, 070 and 080). GDS is now streamed without dates, so the partition's GDS
+differs in its header from the one that run 025 judged, and the top's levels
+check needs a new whole run of the partition.
 
 ## Test command
 
