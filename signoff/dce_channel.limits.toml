@@ -45,3 +45,12 @@ top_supply_layer = "M6"
 # Assumed power of each history macro.
 [power]
 macro_mw.fakeram_256x64 = 1.5
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Outline at the starting utilisation of 53%, 2:1, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max    = 20060

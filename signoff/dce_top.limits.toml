@@ -92,3 +92,12 @@ macro_mw.fakeregfile_128x64 = 1.0
 [[goal]]
 figure = "bench_out_bytes_per_core_cycle"
 min    = 32.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Outline at the starting utilisation of 52%, 1.3:1, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max    = 174240
