@@ -362,7 +362,7 @@ module dce_channel
     end
 
     in_flight_bounded : assert property (
-      @(posedge clk_core) disable iff (!rst_status_n)
+      @(posedge clk_core) disable iff (!rst_core_n || !rst_status_n)
       !(started && (in_flight == 4'd15) && !finished)
     );
 
