@@ -150,28 +150,6 @@ proc scan_out_gate {block index sink} {
   return [$gate findITerm A]
 }
 
-# One chain for each clock root, and the rest to the roots with the longest
-# chains.
-proc share_chains {counts chain_count} {
-  if {[dict size $counts] > $chain_count} {
-    error "scan: [dict size $counts] clock trees need more than $chain_count chains"
-  }
-  set shares [dict map {root count} $counts {expr 1}]
-  for {set given [dict size $counts]} {$given < $chain_count} {incr given} {
-    set best ""
-    set best_load 0.0
-    dict for {root count} $counts {
-      set load [expr {double($count) / [dict get $shares $root]}]
-      if {$load > $best_load} {
-        set best $root
-        set best_load $load
-      }
-    }
-    dict incr shares $best
-  }
-  return $shares
-}
-
 # Flops in snake order over bands of the die, or by name before placement.
 proc order_flops {flops by_location} {
   if {!$by_location} {
@@ -204,48 +182,144 @@ proc move_sync_end {chain} {
   return $chain
 }
 
+# Clock trees of a level: the clock root, and at the top the regional gate
+# on the way to it, since each gate drives a branch of its own.
+proc clock_tree {iterm} {
+  set root [clock_root $iterm]
+  if {!$::scan_split_at_gates} {
+    return $root
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return "$root/[$inst getName]"
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $root
+}
+
+# A lockup latch, open while the launching flop's clock is low, holds the
+# data for half a cycle where a chain passes to another clock tree.
+proc lockup_latch {block index count flop} {
+  set master [[ord::get_db] findMaster $::scan_lockup_cell]
+  set name "scan_lockup_${index}_$count"
+  set latch [odb::dbInst_create $block $master $name]
+  if {[$flop isPlaced]} {
+    lassign [$flop getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+  }
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $net
+  return [list $latch $net]
+}
+
+# Latches of an earlier stitch go first.
+proc remove_lockup_latches {block} {
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      set net [[$inst findITerm Q] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# The level's flops are split into chains of equal length, tree after tree,
+# each tree in snake order, so a chain changes tree at most a few times.
 proc stitch_scan_chains {chain_count by_location} {
   set block [ord::get_db_block]
+  remove_lockup_latches $block
 
-  set flops {}
+  set trees {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+      dict lappend trees [clock_tree [$inst findITerm CLK]] $inst
     }
   }
   set ports [free_scan_ports $block]
   if {[llength $ports] < $chain_count} {
     error "scan: [llength $ports] free scan ports for $chain_count chains"
   }
-  set counts [dict map {root list} $flops {llength $list}]
-  set shares [share_chains $counts $chain_count]
 
-  set chain_index 0
-  dict for {root list} $flops {
-    set ordered [order_flops $list $by_location]
-    set share [dict get $shares $root]
-    set length [expr {int(ceil(double([llength $ordered]) / $share))}]
-    for {set part 0} {$part < $share} {incr part} {
-      set chain [move_sync_end [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]]
-      lassign [lindex $ports $chain_index] index in_bterm sink
-
-      set previous [$in_bterm getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$index"]
-        $in_bterm connect $previous
-      }
-      foreach inst $chain {
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        set previous [[$inst findITerm QN] getNet]
-      }
-      set sink [scan_out_gate $block $index $sink]
-      $sink disconnect
-      $sink connect $previous
-
-      puts [format "scan: chain %d on %s, %d flops" $index $root [llength $chain]]
-      incr chain_index
+  set ordered {}
+  set tree_of {}
+  foreach tree [lsort [dict keys $trees]] {
+    foreach inst [order_flops [dict get $trees $tree] $by_location] {
+      lappend ordered $inst
+      dict set tree_of $inst $tree
     }
+  }
+  set total [llength $ordered]
+  set base  [expr {$total / $chain_count}]
+  set extra [expr {$total % $chain_count}]
+
+  set first 0
+  for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+    set length [expr {$base + ($chain_index < $extra)}]
+    set chain [lrange $ordered $first [expr {$first + $length - 1}]]
+    incr first $length
+    lassign [lindex $ports $chain_index] index in_bterm sink
+
+    # The end moves off a synchroniser's first stage only within its tree.
+    set tail_tree [dict get $tree_of [lindex $chain end]]
+    set tail {}
+    while {[llength $chain] && [dict get $tree_of [lindex $chain end]] eq $tail_tree} {
+      set tail [linsert $tail 0 [lindex $chain end]]
+      set chain [lrange $chain 0 end-1]
+    }
+    lappend chain {*}[move_sync_end $tail]
+
+    set previous [$in_bterm getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$index"]
+      $in_bterm connect $previous
+    }
+    set roots {}
+    set latches 0
+    set last_tree ""
+    set last_flop ""
+    foreach inst $chain {
+      set tree [dict get $tree_of $inst]
+      if {$last_tree ne "" && $tree ne $last_tree} {
+        lassign [lockup_latch $block $index $latches $last_flop] latch latch_net
+        [$latch findITerm D] connect $previous
+        set previous $latch_net
+        puts "scan: lockup latch [$latch getName] from $last_tree to $tree"
+        incr latches
+      }
+      if {$tree ne $last_tree} {
+        lappend roots $tree
+      }
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set last_tree $tree
+      set last_flop $inst
+    }
+    set sink [scan_out_gate $block $index $sink]
+    $sink disconnect
+    $sink connect $previous
+
+    puts [format "scan: chain %d on %s, %d flops, %d lockup latches" $index [join $roots +] [llength $chain] $latches]
   }
 }

@@ -240,6 +240,9 @@ proc trace_back {module bit} {
         set net [lindex [dict get $::pins $module $instance SI] 0]
         lappend own_flops [list $instance $net]
       }
+      {^DLL} {
+        set net [lindex [dict get $::pins $module $instance D] 0]
+      }
       {^(BUF|HB)} {
         set net [lindex [dict get $::pins $module $instance A] 0]
       }
@@ -318,7 +321,7 @@ proc read_chain_log {path} {
     if {![string match "scan: chain *" $line]} {
       continue
     }
-    if {![regexp {^scan: chain (\d+) on (\S+), (\d+) flops$} $line -> chain root length]} {
+    if {![regexp {^scan: chain (\d+) on (\S+), (\d+) flops(?:, \d+ lockup latches)?$} $line -> chain root length]} {
       stop "$path: chain line not read: $line"
     }
     dict set listed $chain [list $length $root]

@@ -133,3 +133,8 @@ what   = "unread_input"
 names  = ["hs_wdata"]
 reason = "the register port carries whole words; STREAM_CTRL uses only RESTART and RESUME_LINE"
 
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, added by the scan stitch where a chain passes from the clk_core tree to the clk_pcie tree; they sit only on the scan path, which scan_en deselects in functional mode"

@@ -52,6 +52,9 @@ set dont_use     {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFLQ*}
 # Each chain's end reaches its scan_out port through this gate with scan_en.
 set scan_out_gate_cell AND2x2_ASAP7_75t_R
 
+# Lockup latch where a chain changes clock tree, open while its clock is low
+set scan_lockup_cell   DLLx1_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Wires
 # ------------------------------------------------------------------------------
