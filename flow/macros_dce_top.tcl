@@ -37,27 +37,34 @@ foreach name $partitions {
 # Reorder macros
 # ------------------------------------------------------------------------------
 
-# Each group is two rows of four columns from the south core edge up, pins on
-# the west edge towards ingress, with a pin channel west of every column.
+# The reorder macros draw the most current of the top, so each column stands
+# under a pair of M9 straps, which then reach the macro's supply straps by
+# stacks right above it. Columns keep the site phase on which their pins
+# route clean and a pin channel to the west, and each holds two macros from
+# the south core edge up.
+source flow/mesh_dce_top.tcl
+
 set reorder_macros [instances_of $block $macro_master]
 if {[llength $reorder_macros] != 16} {
   error "floorplan: [llength $reorder_macros] reorder macros, 16 expected"
 }
 set band_bottom [expr {$partition_y - $bus_band_depth}]
-set column_x    [expr {$fp_core_margin + $macro_x_start * $core_width}]
+set column_min  [expr {$fp_core_margin + $macro_x_start * $core_width + $macro_pin_channel}]
+set pair_offset [expr {$m9_pair / 2.0 / $dbu - $reorder_w / 2.0}]
+set strap       [expr {int(ceil(($column_min - $m9_first / double($dbu) - $pair_offset) / $m9_pitch))}]
 set bottom_y    $fp_core_margin
 
-foreach group {0 1} {
-  set members [lrange $reorder_macros [expr {8 * $group}] [expr {8 * $group + 7}]]
-  foreach name $members slot {0 1 2 3 4 5 6 7} {
-    set column [expr {$slot / 2}]
-    set level  [expr {$slot % 2}]
-    set x [expr {$column_x + $column * ($macro_pin_channel + $reorder_w) + $macro_pin_channel}]
-    set y [expr {$bottom_y + $level * ($reorder_h + $macro_row_gap)}]
-    if {$y + $reorder_h > $band_bottom} {
-      error "floorplan: reorder macro $name reaches into the bus band"
-    }
-    place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation R0
+set slot 0
+foreach name $reorder_macros {
+  set column [expr {$slot / 2}]
+  set level  [expr {$slot % 2}]
+  set centre [expr {$m9_first / double($dbu) + ($strap + $column * $macro_column_straps) * $m9_pitch}]
+  set x [expr {$macro_x_phase + round(($centre + $pair_offset - $macro_x_phase) / $macro_x_grid) * $macro_x_grid}]
+  set y [expr {$bottom_y + $level * ($reorder_h + $macro_row_gap)}]
+  if {$y + $reorder_h > $band_bottom} {
+    error "floorplan: reorder macro $name reaches into the bus band"
   }
-  set column_x [expr {$column_x + 4 * ($macro_pin_channel + $reorder_w) + $macro_group_gap}]
+  place_macro -macro_name $name -location [list $x [snap $y $row_height]] -orientation R0
+  incr slot
 }
+puts [format "floorplan: reorder columns from M9 strap %d, %d pitches apart" $strap $macro_column_straps]

@@ -34,19 +34,20 @@ set bus_band_depth    60.0
 # Reorder macros
 # ------------------------------------------------------------------------------
 
-# Two groups of eight east of ingress, each as two rows of four columns with
-# pins facing west to ingress. A column leaves a pin channel for hold buffers.
+# Eight columns of two east of ingress, pins facing west to ingress, each
+# column under a pair of M9 straps and this many strap pitches from the next.
 # The macro's pins are 24 nm squares on its west edge. Columns whose edge lay
 # 30 nm east of an M5 track routed clean, while others left shorts between
-# the pin vias along the edge, so every column is set to that offset: the
-# column pitch (14.688 um) and the group gap are whole multiples of 0.432 um,
-# on which the sites and the M5 tracks repeat, and the start puts the first
-# column at 83.646 um.
+# the pin vias along the edge, so every column edge is set on that phase of
+# the 0.432 um step on which the sites and the M5 tracks repeat. A column
+# leaves a pin channel for hold buffers.
 set macro_master      fakeregfile_128x64
 set macro_x_start     0.15966
+set macro_x_phase     0.270
+set macro_x_grid      0.432
+set macro_column_straps 1
 set macro_pin_channel 6.328
 set macro_row_gap     2.16
-set macro_group_gap   10.368
 set macro_row_halo    1.08
 
 # ------------------------------------------------------------------------------
@@ -158,10 +159,9 @@ set leaf_delay_buffer BUFx4_ASAP7_75t_SL
 set leaf_step_ps      15
 set leaf_steps_max    16
 
-# The reorder macros' read clocks are held this far ahead of dispatch. Their
-# inputs need 50 ps of hold, and their 218 ps read time covers the registers
-# that capture the read data.
-set macro_clock_lead  80
+# The reorder macros' read clocks stand level with dispatch, so that the
+# skew targets hold over every clock pin.
+set macro_clock_lead  0
 
 # ------------------------------------------------------------------------------
 # Pictures
