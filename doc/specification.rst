@@ -31,8 +31,8 @@ The engine is built at two levels, as listed below.
 ============== ============ =========================== =======================
 Level          Module       Instances                   Planned size
 ============== ============ =========================== =======================
-top            dce_top      1                           15,000 cells, 16 macros
-partition      dce_channel  u_channel0 to u_channel3    26,000 cells, 4 macros
+top            dce_top      1                           19,000 cells, 16 macros
+partition      dce_channel  u_channel0 to u_channel3    43,000 cells, 4 macros
 ============== ============ =========================== =======================
 
 The partition is hardened once and placed four times in the same orientation
@@ -357,10 +357,16 @@ beyond the cycle-exact sum above.
 2.9 Sizing
 ----------
 
-The partition is planned at 26,000 cells with 4 history macros and the top at
-15,000 cells with 16 reorder macros, 119,000 cells in all. RECENT_BYTES (40 to
-64 in steps of 8) moves the size most and is set at the first synthesis to the
-value that comes nearest the planned count. Throughput does not depend on it.
+The partition is planned at 43,000 cells with 4 history macros and the top at
+19,000 cells of its own logic with 16 reorder macros, 191,000 cells in all
+before layout. These are the synthesized counts at the RTL freeze. The first
+estimates (26,000 and 15,000) left out the kept registers, a sixth of the
+partition's cells, and the width of the history and FIFO paths (run 001), and
+the top's wide buses between ingress, the reorder buffer, dispatch and egress
+(run 064). The counts after layout, with repair, hold and clock buffers but
+without taps and fill, are given in the README's status table. RECENT_BYTES
+(40 to 64 in steps of 8) moves the size most and is set at 48, the value that
+gave the fewest cells at the first synthesis. Throughput does not depend on it.
 
 3. Clocks, modes and resets
 ===========================
@@ -397,16 +403,23 @@ on M7. The clk_pcie trunk runs from the south pin to four regional gates, one
 at each channel's clk_pcie port. A regional gate is an ICG wrapper placed at
 the trunk tap beside its partition's clock pin.
 
-The insertion budget follows from the 600 ps target, read at the SS corner with
-the 5% late derate, as shown below.
+The insertion budget follows from the 600 ps target, read at the SS corner
+with the 5% late derate in every figure, as shown below. The split was first
+set at 225 ps to the gates and 270 ps to the partition ports, from trunk
+estimates on placed wires. On routed wires the gates came 244 to 249 ps and
+the ports 267 to 279 ps from the pin, while the partition's own insertion came
+to 233 ps (the clock scripts' figures of run 080 and run 081). The split is
+therefore drawn again from those figures. The partition's tree gives up 20 ps
+of its 300 ps to the trunk, so the sum keeps the 30 ps margin of the first
+split, and each line keeps at least 10 ps over its measured figure.
 
 ================================== ========= ==================================
 Segment                            Budget    Note
 ================================== ========= ==================================
-pin to regional gate clock pin     225 ps    gates of one clock within 25 ps
-pin to partition clock port        270 ps    gate and its output net
-partition clock port to any sink   300 ps    equal in all four placements
-total, with 5% late derate         599 ps    (270 + 300) x 1.05
+pin to regional gate clock pin     260 ps    gates of one clock within 25 ps
+pin to partition clock port        290 ps    gate and its output net
+partition clock port to any sink   280 ps    equal in all four placements
+pin to any flop or SRAM            570 ps    290 + 280, 30 ps inside 600
 ================================== ========= ==================================
 
 Inside a partition the skew target is 70 ps, so that with the 25 ps spread of
@@ -593,6 +606,28 @@ partitions' south ends, which the reorder macros keep out of.
 The partition's grid uses M1 and M2 rails with M5 and M6 straps, and its
 supply pins are on M6. The top has the same rails and straps where its cells
 sit and an M8 and M9 mesh over the whole die, joined to the partitions' M6
-pins. The 3% static drop per rail is shared as 2% at the top and 1% in the
-partition. The assumed macro powers are 1.5 mW for each history macro and
-1.0 mW for each reorder macro.
+pins. The M9 straps stand in VDD and VSS pairs every 19.968 um, and each
+column of reorder macros stands under one pair, so that the stacks from M9
+to M6 lie right above the macros, which draw the most current of the top.
+
+The engine is fed from a bump array on M9, given below. The static drop is
+judged with the current entering only under the pads. The 3% static drop per
+rail is shared as 2% at the top and 1% in the partition. The assumed macro
+powers are 1.5 mW for each history macro and 1.0 mW for each reorder macro.
+
+The bump array is listed below.
+
+=========================== ====================================================
+Item                        Value
+=========================== ====================================================
+array of each rail          square, two M9 pitches (39.936 um)
+VSS array against VDD       one M9 pitch east and north
+pad                         16 um square, centred on an M9 strap of its net
+first VDD pad               on the west-most VDD strap, one pitch above the
+                            straps' south end
+=========================== ====================================================
+
+The standard cells' idle power, with the channels idle and the clocks
+running, is at most 15% of their power at full load. The target is met by the
+engine as a whole, whose regional gates close the idle channels' clock trees.
+The SRAMs are excluded.

@@ -22,8 +22,10 @@ foreach name {-levels -limit -annotated -report} {
 set levels [dict get $options -levels]
 set limit  [dict get $options -limit]
 set least  [dict get $options -annotated]
-if {![string is double -strict $limit] || ![string is double -strict $least]} {
-  stop "the limit $limit and the annotated share $least must be numbers"
+# A level's own share is reported without a limit, since the target is the
+# engine's.
+if {($limit ne "none" && ![string is double -strict $limit]) || ![string is double -strict $least]} {
+  stop "the limit $limit must be a number or none, and the annotated share $least a number"
 }
 if {![llength $levels] || [llength $levels] % 3} {
   stop "-levels must hold a name, a count and a folder for each level"
@@ -109,7 +111,7 @@ if {$full <= 0.0} {
   lappend failures "the full-load power is $full W"
 } else {
   set ratio [expr {$idle / $full}]
-  if {$ratio > $limit} {
+  if {$limit ne "none" && $ratio > $limit} {
     lappend failures [format "idle power is %.4f of full load, over the limit of %s" $ratio $limit]
   }
 }
@@ -140,7 +142,11 @@ foreach {level count folder} $levels {
 puts $channel ""
 puts $channel [format "full load of all placements   %.4e W" $full]
 puts $channel [format "idle of all placements        %.4e W" $idle]
-puts $channel [format "ratio                         %.4f (limit %s)" $ratio $limit]
+if {$limit eq "none"} {
+  puts $channel [format "ratio                         %.4f (not judged, the target is the engine's)" $ratio]
+} else {
+  puts $channel [format "ratio                         %.4f (limit %s)" $ratio $limit]
+}
 puts $channel ""
 foreach failure $failures {
   puts $channel "POWER FAIL: $failure"

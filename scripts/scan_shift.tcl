@@ -141,7 +141,7 @@ proc read_instance {path module cell instance pins} {
   if {[llength $found] / 3 != [regexp -all {\.\w+\s*\(} $pins]} {
     stop "$path: pins of $instance not read"
   }
-  set on_chain [expr {[regexp {^(SDFH|SDFL|BUF|HB|INV|CKINV|TIE)} $cell] || [string match scan_out_gate* $instance]}]
+  set on_chain [expr {[regexp {^(SDFH|SDFL|DLL|BUF|HB|INV|CKINV|TIE)} $cell] || [string match scan_out_gate* $instance]}]
   set hierarchical [expr {![string match *_ASAP7_75t_* $cell] && ![dict exists $::macros $cell]}]
   dict set ::cells $module $instance $cell
   foreach {- pin connection} $found {
