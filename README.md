@@ -9,7 +9,7 @@ recent-output register per stream and four history macros per partition), and
 the output goes straight into GPU memory on a 512-bit AXI4 master, one line per
 clk_pcie cycle. The core clock runs at 1.0 GHz.
 
-![Routed top: clock trunks and trees on M5 and M6 below the four partitions](runs/dce_top_routed.png)
+![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (layout of commit 3f9e3b4)](runs/dce_top_routed.png)
 
 The design is specified in doc/: the specification (structure, clocking,
 floorplan and the budgets derived there), the interface (every port, register
