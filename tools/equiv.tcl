@@ -120,14 +120,16 @@ foreach key $needed {
 puts $job "hints: [quoted [list $hints]]"
 close $job
 
-# Layout netlist against the synthesis netlist, register by register
+# Layout netlist against the synthesis netlist
 set job [open $work/layout.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/synth.v'\]"
 puts $job "  - \['in/net.v'\]"
 write_common $job layout 180
-puts $job "mode: strict"
-puts $job "registers: paired"
+# The scan stitch's lockup latches have no partner in the synthesis netlist,
+# so registers are matched freely (mode settled) rather than one to one. A
+# netlist with one AND2 turned into an OR2 gave no proof (exit 2).
+puts $job "mode: settled"
 close $job
 
 # ------------------------------------------------------------------------------
