@@ -35,3 +35,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 066-top-eco-scan-enable,dce_top,signoff,-0.2576,-1.652,0.0106,,0,
 070-top-signoff-first,dce_top,signoff,0.0886,0.0,0.0148,,0,6016
 080-own-signoff-scripts,dce_top,flat timing,0.0307,0.0,0.0107,,,
+027-balanced-scan-and-new-layouts,dce_channel,route,0.0216,0.0,0.0097,,0,
+027-balanced-scan-and-new-layouts,dce_top,route,0.0926,0.0,0.0185,23,0,
+071-top-drop-at-bumps,dce_top,signoff,,,,,,
+082-top-clock-gates,dce_top,synthesis,,,,,,7225.754
