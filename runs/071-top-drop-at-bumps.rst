@@ -28,14 +28,16 @@ signoff/dce_top.toml --only ir``.
 2. Result
 =========
 
-The VDD rail was read from ``ir/VDD.voltage.csv`` of that run. The run's VSS
-figure had not been written when this record was made.
+The check reported the lines below.
 
 .. code-block:: text
 
-   VDD worst 0.6731 V drop 3.84%
-   u_rob.g_group\[1\].g_macro\[1\].u_macro.u_macro 182.0020 54.7680 0.673146
+   OPEN  ir           0 of 2 items passed, 1790 s
+           fail drop/VDD: 3.8363 % (at most 2), 26.9 mV at u_rob.g_group[1].g_macro[1].u_macro.u_macro (182.002, 54.768)
+           fail drop/VSS: 5.2869 % (at most 2), 37 mV at u_rob.g_group[0].g_macro[4].u_macro.u_macro (141.826, 18.72)
+           note: static, with ideal supplies: VDD at the 972 points of power.sources; VSS at the 792 points of power.sources
 
+The VDD map below was read from ``ir/VDD.voltage.csv`` of that run.
 The drop map below gives the worst drop in % of each 40 um square, west to
 east, from the south edge (bottom row) to the north edge.
 
@@ -57,6 +59,7 @@ feed                   whole M9 straps        pads of the bump array
 stacks above a macro   3 per rail, partly     6 per rail
                        beside it
 VDD drop               3.42%                  3.84%
+VSS drop               3.15%                  5.29%
 over the partitions    0.1%                   0.1 to 0.3%
 ====================== ====================== ======================
 
@@ -68,7 +71,9 @@ sign-off power run and stand in a block of about 150 by 70 um. The extra
 stacks took away what the honest feed added, and no more. The current of the
 macro block enters at about six VDD pads and spreads through M9 straps of
 1.6 um every 19.968 um and M8 straps of the same width, and then through the
-M6 straps every 5.4 um. The next attempt widens the M8 straps (M8 carries no
+M6 straps every 5.4 um. VSS is worse than VDD because its array starts one pitch further north, so the
+south row of macros has its nearest VSS pads 42 um from the core's edge. The
+next attempt widens the M8 straps (M8 carries no
 signal at the top), adds M6 straps over the macro rows, and spreads the
 columns to two M9 pitches if the read and write paths allow it. The top's
 static drop stays open (signoff/pending, dce_top:ir).

@@ -39,3 +39,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027-balanced-scan-and-new-layouts,dce_top,route,0.0926,0.0,0.0185,23,0,
 071-top-drop-at-bumps,dce_top,signoff,,,,,,
 082-top-clock-gates,dce_top,synthesis,,,,,,7225.754
+067-top-buffers,dce_top,global route,0.0684,0.0,0.0200,2,,

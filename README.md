@@ -35,7 +35,8 @@ under an M9 strap pair and the macros' read clocks level with dispatch. It
 routes with setup +92.6 ps at SS, hold +18.5 ps at FF and no router marker
 (the flow's figures). Sign-off now feeds the top's static drop at the pads
 of a stated bump array instead of over whole M9 straps, and reads 3.84% on
-VDD against the top's 2% share, at the reorder macros (run 071). That layout
+VDD and 5.29% on VSS against the top's 2% share, at the reorder macros (run
+071). That layout
 has had no whole run; the last one (run 070, layout of cf36c6f) failed
 electrical, since cleared by the ECO stage, and IR drop. The project's own
 clock, timing and power scripts have not been run on the new layouts of
@@ -54,7 +55,7 @@ The targets and the measured results are listed below.
 | Window protocol, Murphi models | both pass; every rule switched off gives a counterexample | met | `make model` |
 | Whole sign-off, partition, both modes | SIGNOFF PASS on the layout of f55b90f; the balanced-scan layout of 9b0338a not yet judged in full | open for the present layout | runs/025 |
 | Whole sign-off, top, both modes | 27 checks pass on the layout of cf36c6f; the present layout (3f9e3b4) not yet judged in full | open | runs/070 |
-| Static IR drop 3% per rail (1% partition, 2% top) | partition within its 1%; top 3.84% on VDD, fed at the bump array | not met at the top | runs/025, runs/071 |
+| Static IR drop 3% per rail (1% partition, 2% top) | partition within its 1%; top 3.84% on VDD and 5.29% on VSS, fed at the bump array | not met at the top | runs/025, runs/071 |
 | Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +30.7 ps, hold +10.7 ps on the layouts before | not measured on the present layouts | runs/080 |
 | Insertion at most 600 ps, clk_core and clk_pcie | 508.2 ps and 468.0 ps at SS on the layouts before | not measured on the present layouts | runs/080 |
 | Skew 100 ps across the hierarchy, 80 ps within a level | 129.8 ps across and 95.5 ps in the top with the macros' read clocks 80 ps early; the lead is now removed | not measured on the present layouts | runs/080 |
@@ -73,7 +74,7 @@ partition from RTL to GDS and views; the top to GDS and views; the project's
 own scan, four-state, flat timing, clock, power, cell-mix and utilisation
 scripts, which `make signoff` runs.
 
-Open: the top's static drop (3.84% against 2%); whole runs of both levels on
+Open: the top's static drop (3.84% and 5.29% against 2%); whole runs of both levels on
 their present layouts; the own scripts on those layouts; the top's scan
 shift with its balanced chains; `make signoff` end to end from a clean
 checkout; the hand-off views and integration notes of the release plan.
@@ -86,7 +87,10 @@ chains cannot be equal: the sixteen through the hardened partitions hold
 2,500 or 2,501 flops each, and the top has 4,459 flops of its own for its
 four. The mutant score meets its bar with no margin, and the top routes
 about 2.5 times its synthesized cell count, mostly repair and hold buffers
-(runs/064).
+(runs/064); runs/067 traces them to the router's crosstalk repair, the
+buffers that timing-driven placement keeps and the bar on the kit's hold
+cells, and a trial to global routing without them cut the top's cells by a
+third.
 
 ## Test command
 
