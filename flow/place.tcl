@@ -24,6 +24,9 @@ global_placement -timing_driven -virtual_cts -density $place_density
 source flow/scan_chains.tcl
 stitch_scan_chains $scan_chain_count 1
 
+# The lockup latches join the supplies.
+global_connect
+
 # ------------------------------------------------------------------------------
 # Repair and legal placement
 # ------------------------------------------------------------------------------
