@@ -20,15 +20,14 @@ project needs; only its SIGNOFF PASS counts as signed off.
 
 ## Status
 
-The design is not signed off. This status holds at commit 3aaf3c7.
+The design is not signed off. This status holds at commit 5fc7a1a.
 
-The partition passed the whole sign-off run (SIGNOFF PASS, run 025) on the
-layout of commit f55b90f. Its layout has since changed: the scan chains are
-balanced (2,501, 2,501, 2,500 and 2,500 flops, one lockup latch) on the
-layout of commit 9b0338a, which routes with setup +21.6 ps and hold +9.7 ps
-at the flow's corners and passes the scan shift script. A whole run of that
-layout had passed 23 checks, with none failed, when this status was written;
-its verdict is not yet recorded.
+The partition passes the whole sign-off run (SIGNOFF PASS, run 028) on the
+layout of commit 9b0338a, with balanced scan chains (2,501, 2,501, 2,500 and
+2,500 flops, one lockup latch): setup +29.4 ps at SS, hold +9.4 ps at FF,
+static drop 0.34% on VDD and 0.35% on VSS against its 1% share. The same
+layout is rebuilt byte for byte at the commit below, and passes the scan
+shift script.
 
 The top was laid out again at commit 3f9e3b4, with each reorder macro column
 under an M9 strap pair and the macros' read clocks level with dispatch. It
@@ -53,9 +52,9 @@ The targets and the measured results are listed below.
 | Testbench, coverage 90% of lines and branches | bench items 16 of 16 at the partition, 18 of 18 at the top; lines 99.78% / 99.68%, branches 99.30% / 99.33% | met | `make ci`, runs/090 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | met, no margin | runs/040 |
 | Window protocol, Murphi models | both pass; every rule switched off gives a counterexample | met | `make model` |
-| Whole sign-off, partition, both modes | SIGNOFF PASS on the layout of f55b90f; the balanced-scan layout of 9b0338a not yet judged in full | open for the present layout | runs/025 |
+| Whole sign-off, partition, both modes | SIGNOFF PASS: setup +29.4 ps at SS, hold +9.4 ps at FF | met | runs/028 |
 | Whole sign-off, top, both modes | 27 checks pass on the layout of cf36c6f; the present layout (3f9e3b4) not yet judged in full | open | runs/070 |
-| Static IR drop 3% per rail (1% partition, 2% top) | partition within its 1%; top 3.84% on VDD and 5.29% on VSS, fed at the bump array | not met at the top | runs/025, runs/071 |
+| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.34% (VDD) and 0.35% (VSS); top 3.84% on VDD and 5.29% on VSS, fed at the bump array | met at the partition, not at the top | runs/028, runs/071 |
 | Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +30.7 ps, hold +10.7 ps on the layouts before | not measured on the present layouts | runs/080 |
 | Insertion at most 600 ps, clk_core and clk_pcie | 508.2 ps and 468.0 ps at SS on the layouts before | not measured on the present layouts | runs/080 |
 | Skew 100 ps across the hierarchy, 80 ps within a level | 129.8 ps across and 95.5 ps in the top with the macros' read clocks 80 ps early; the lead is now removed | not measured on the present layouts | runs/080 |
@@ -74,8 +73,8 @@ partition from RTL to GDS and views; the top to GDS and views; the project's
 own scan, four-state, flat timing, clock, power, cell-mix and utilisation
 scripts, which `make signoff` runs.
 
-Open: the top's static drop (3.84% and 5.29% against 2%); whole runs of both levels on
-their present layouts; the own scripts on those layouts; the top's scan
+Open: the top's static drop (3.84% and 5.29% against 2%); a whole run of the
+top on its present layout; the own scripts on those layouts; the top's scan
 shift with its balanced chains; `make signoff` end to end from a clean
 checkout; the hand-off views and integration notes of the release plan.
 
