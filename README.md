@@ -100,8 +100,9 @@ lock,design,bench,coverage` at both levels with the mutants at the top, the
 flow through global placement of the partition with its constraint and
 supply checks, equivalence of that netlist with the RTL, the floorplan and
 scan check, and `signoff run --early` on both levels. `.ci/run` installs what
-these use and calls it. In a clean clone with an empty HOME it passed in 24
-minutes on this machine, with other runs beside it, against an aim of 20.
+these use and calls it. In a clean clone of commit 5fc7a1a with an empty HOME
+it passed in 27 minutes on this machine, with other runs beside it, against
+an aim of 20.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
