@@ -23,8 +23,29 @@ LEVELS   := dce_channel dce_top
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The test command of the project: every landing runs it.
-ci: model-test cases-check lock bench-signoff ci-flow equiv-channel early-channel early-top-synth
+# The test command of the project: every landing runs it. The top's bench
+# checks take longest, so the partition's flow, its checks and the early runs
+# of both levels go beside them, followed by the partition's bench checks.
+# The top's run takes 9 cores and the other lane the flow's 6, then 5. At 9
+# cores sign-off builds the top's three bench models at once, where at 8 the
+# mutants wait for the others.
+CI_TOP_CORES     := 9
+CI_CHANNEL_CORES := 5
+
+.PHONY: ci-top ci-channel
+
+ci: model-test cases-check lock
+	$(MAKE) -j 2 ci-top ci-channel
+
+ci-top:
+	$(MAKE) bench-signoff-top MUTANT_CORES=$(CI_TOP_CORES)
+
+ci-channel:
+	$(MAKE) ci-flow
+	$(MAKE) equiv-channel
+	$(MAKE) early-channel
+	$(MAKE) early-top-synth
+	$(MAKE) bench-signoff-channel MUTANT_CORES=$(CI_CHANNEL_CORES)
 
 # ------------------------------------------------------------------------------
 # Reference model and cases
@@ -48,9 +69,15 @@ lock:
 # counts from the RTL freeze on.
 MUTANT_CORES ?= 12
 
-bench-signoff:
+.PHONY: bench-signoff-channel bench-signoff-top
+
+bench-signoff: bench-signoff-channel bench-signoff-top
+
+bench-signoff-channel:
 	$(SIGNOFF) run signoff/dce_channel.toml --only lock,design,bench,coverage -j $(MUTANT_CORES) \
 	  --out build/signoff-bench/dce_channel
+
+bench-signoff-top:
 	$(SIGNOFF) run signoff/dce_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES) \
 	  --out build/signoff-bench/dce_top
 

@@ -300,7 +300,8 @@ chunk wrote. For other writes bits 31:0 are 0.
 Bytes whose strobe is 0 carry undefined data. Writes of one stream leave in
 order. Writes of different streams may
 interleave in any order; the two streams of one channel never interleave
-within a chunk.
+within a chunk. When lines of several channels wait after a reset, the channel
+that egress serves first is left to the design.
 
 7. Errors
 =========

@@ -182,3 +182,44 @@ internal nets have generated names. At the ports, mutants 22 and 23 change
 only the wait states of a register read to an idle channel: 4 instead of 5 in
 8 of 32 random start states, inside the 4 to 7 that the interface allows. The
 idle-power script is where a gate held open shows.
+
+6. Survivors after the gate count
+=================================
+
+The idle run now counts the edges of every regional gate against the
+specification's rule, with 0 allowed while the channels are idle and 13
+after each reset alone (run 041). The count catches mutants 22 and 23 and
+a gate enable held at 1, but it needs a monitor bound into the gate cell,
+which the sign-off design check refuses (``bench/inside``), so it runs only
+in the project's own targets. The sign-off check, run again with
+``--only lock,design,bench,coverage,mutants``, drew the same 50 mutants and
+left the same five survivors, listed below.
+
+========= ======= ==================================================== ===============
+Mutant    Draw    Reason                                               Own check
+========= ======= ==================================================== ===============
+16        all     ch_idle reads idle one cycle early, inside the 8     none
+                  cycles that dispatch holds the request
+18        all     the partial term is covered by in_valid, which is    none
+                  high while a line is partly filled
+22        all     the clk_core gate of channel 1 stays open            gate count
+23        all     every clk_pcie gate stays open after a reset         gate count
+103       control the channel that egress serves first after a reset   none
+                  changes, and the order between channels is free
+========= ======= ==================================================== ===============
+
+For 103, the interface lets writes of different streams interleave in any
+order and leaves the order between channels free when they are ready at
+once ("IZOLA-DCE read engine: interface", sections 6.3 and 9). The FIFO
+round trip of the specification allows up to three clk_pcie cycles of
+round-robin wait whichever channel is served first. The first channel after
+a reset is therefore left to the design, and no test may fix it.
+
+The counts are listed below.
+
+================================ ============ ============
+Draw                             Run 040      Run 041
+================================ ============ ============
+all modules (bar 26 of 30)       26           26
+control logic (bar 14 of 20)     19           19
+================================ ============ ============

@@ -210,3 +210,38 @@ reason = "ingress counts each burst's beats from s_axi_awlen, as AXI4 lets a sla
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches, added by the scan stitch where one of the top's own chains passes from one clock tree to another; they sit only on the scan path, which scan_en deselects in functional mode"
+
+# ------------------------------------------------------------------------------
+# Project faults
+# ------------------------------------------------------------------------------
+
+# History write past the 5-cycle bound (review R2 and R15)
+[[fault]]
+patch = "tests/faults/history_write_late.patch"
+fails = "bench:run/test=linked"
+
+[[fault]]
+name    = "history_write_late_unit"
+patch   = "tests/faults/history_write_late.patch"
+command = "bash tests/faults/copy_engine_unit.sh"
+says    = "stale read"
+
+# Recent-output register shared by a channel's two streams (R3)
+[[fault]]
+patch = "tests/faults/recent_register_shared.patch"
+fails = "bench:run/test=linked"
+
+# Gray frontier stepping two lines at once (R6)
+[[fault]]
+patch = "tests/faults/frontier_double_step.patch"
+fails = "bench:run/test=window"
+
+# Pcie and fab resets that miss a channel behind a closed gate (R17)
+[[fault]]
+patch = "tests/faults/reset_gate_closed.patch"
+fails = "bench:run/test=gates"
+
+# Burst open across a core reset landing in the new window (R19)
+[[fault]]
+patch = "tests/faults/open_burst_lands.patch"
+fails = "bench:run/test=reset_core"

@@ -28,6 +28,15 @@ module dce_tb;
   localparam real DRIVE_DELAY_NS   = 0.1;
   localparam real STALL_LIMIT_NS   = 4000.0;
 
+  // Regional gates: one per channel and clock, and the reorder read side
+  localparam int  GATE_COUNT       = 2 * NUM_CHANNELS + 1;
+  localparam real GATE_WATCH_NS    = 300.0;
+
+  // After a reset pin rises, a domain leaves reset within 4 cycles of its
+  // own clock, its gates stay open 8 cycles more, and a gate passes one edge
+  // after its enable falls.
+  localparam int  GATE_RESET_EDGES = 4 + 8 + 1;
+
   // A reset is asserted without regard to any clock and reaches a port only
   // through the synchronisers of both ends, so the port rules are checked
   // from these margins after the assertion until the release.
@@ -233,6 +242,19 @@ module dce_tb;
   real          window_assert_ns;
   bit           port_checks_armed;
   bit           unknown_reported [3];
+
+  // ===========================================================================
+  // Gate window
+  // ===========================================================================
+
+  // Written by dce_gate_monitor, one instance at each regional gate, in the
+  // runs that name +watch_gates
+  bit           gate_watch;
+  bit           gate_window;
+  int           gate_edges_allowed;
+  int           gate_edges_most;
+  int           gate_monitors;
+  int           gate_over;
 
   // ===========================================================================
   // Reporting
@@ -1524,6 +1546,47 @@ module dce_tb;
   endtask
 
   // ===========================================================================
+  // Regional gates
+  // ===========================================================================
+
+  // Counts the edges that each regional gate passes for a time and holds
+  // every gate to the allowed count.
+  task automatic watch_gates(input real length_ns, input int allowed, input string what);
+    if (!gate_watch) begin
+      #(length_ns);
+      $display("BENCH GATES %s: not counted without +watch_gates", what);
+      return;
+    end
+    gate_edges_allowed = allowed;
+    gate_edges_most    = 0;
+    gate_monitors      = 0;
+    gate_over          = 0;
+    gate_window        = 1;
+    #(length_ns);
+    gate_window        = 0;
+    $display("BENCH GATES %s: %0d gates over %0.0f ns, %0d edges at most at one gate, %0d allowed", what,
+             gate_monitors, length_ns, gate_edges_most, allowed);
+    if (gate_monitors != GATE_COUNT) begin
+      fail($sformatf("%s: %0d regional gates watched where the design has %0d", what, gate_monitors,
+                     GATE_COUNT));
+    end
+    if (gate_over > 0) begin
+      fail($sformatf("%s: %0d regional gates passed more than %0d edges", what, gate_over, allowed));
+    end
+  endtask
+
+  // A reset alone while the channels are idle. Nothing is sent, and no
+  // register is accessed until the count ends.
+  task automatic gate_reset_check(input bit core, input bit pcie, input bit fab);
+    #(SETTLE_NS);
+    assert_resets(core, pcie, fab);
+    #(RESET_MIN_NS);
+    release_resets();
+    watch_gates(GATE_WATCH_NS, GATE_RESET_EDGES, $sformatf("after a reset of core %b pcie %b fab %b", core,
+                                                           pcie, fab));
+  endtask
+
+  // ===========================================================================
   // Test: idle
   // ===========================================================================
 
@@ -1537,10 +1600,11 @@ module dce_tb;
       expect_register(stream_register(stream, REG_STREAM), status_memory[stream][31:0], "STREAM_STATUS before the idle window");
     end
 
+    // No gate passes an edge while the channels are idle
     #(200.0);
     quiet_check = 1;
     idle_start_ns = now_ns();
-    #(3000.0);
+    watch_gates(3000.0, 0, "idle window");
     idle_end_ns = now_ns();
     quiet_check = 0;
     $display("FIGURE idle_start_ns %0.0f", idle_start_ns);
@@ -1549,6 +1613,13 @@ module dce_tb;
 
     expect_register(REG_ID, ID_VALUE, "ID after the idle window");
     expect_register(REG_STATUS, 32'h0, "STATUS after the idle window");
+    check_final_status();
+
+    // Gates after each reset alone
+    gate_reset_check(1, 0, 0);
+    gate_reset_check(0, 1, 0);
+    gate_reset_check(0, 0, 1);
+    expect_register(REG_ID, ID_VALUE, "ID after the resets");
     check_final_status();
   endtask
 
@@ -2401,6 +2472,7 @@ module dce_tb;
       cases_dir = "tests/cases";
     end
     trace_ahb = $test$plusargs("trace_ahb");
+    gate_watch = $test$plusargs("watch_gates");
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 1.0;
     end
@@ -2480,6 +2552,11 @@ module dce_tb;
     restart_when_idle      = 0;
     measure_enable         = 0;
     port_checks_armed      = 0;
+    gate_window            = 0;
+    gate_edges_allowed     = 0;
+    gate_edges_most        = 0;
+    gate_monitors          = 0;
+    gate_over              = 0;
     pass_active            = 0;
     pass_id                = 0;
     next_serial            = 0;

@@ -415,6 +415,26 @@ def depth_stream(encoder, recent, pattern):
     builder.finish(1024 - builder.produced)
     encoder.chunk_from(builder, note=pattern)
 
+    # A chunk that ends one byte short of word alignment, then 8-byte matches
+    # that read macro 3 while the words just completed queue for it, and
+    # matches at offsets R+1 and R+2 in the first cycle the bound allows.
+    base = encoder.produced
+    start = base + 64 + (31 - (base + 64) % 32) % 32
+    encoder.good_chunk(start - base)
+    builder = encoder.builder()
+    literal_count = 8
+    for k in range(1, recent // 8):
+        pos = start + 8 * k
+        source = (pos - recent - 8) // 8
+        while source % 4 != 3:
+            source -= 1
+        builder.match(literal_count, pos - 8 * source, 8)
+        literal_count = 0
+    builder.match(0, recent + 1, 8)
+    builder.match(0, recent + 2, 8)
+    builder.finish(3)
+    encoder.chunk_from(builder, note="write deadline, unaligned")
+
     # Matches after long literal runs and after history reads
     for offset in near:
         builder = encoder.builder()
@@ -440,6 +460,8 @@ def case_depth(name, recent):
         f"Even streams: output words 990 to 1006 are 8-byte matches that read one macro,",
         f"then word 1007 is a match at offset {recent + 8}.",
         "Odd streams: two 12-byte matches from output byte 8000, from bytes 6400 and 5608.",
+        "Every stream: a chunk ends one byte short of word alignment, the next one's 8-byte",
+        f"matches read macro 3, and matches at offsets {recent + 1} and {recent + 2} follow.",
     ]
     return case
 
