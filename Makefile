@@ -125,13 +125,17 @@ signoff:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, netlist, LEF, Liberty and SPEF of each corner, and the constraints of
-# both modes, for each level, with the trunk report at the top. The report is
-# handed off whether or not its budgets are met; make signoff judges them.
-HANDOFF_DIR ?= build/handoff
+# GDS, netlist, LEF, Liberty of each corner and mode, SPEF of each corner and
+# the constraints of both modes, for each level, with the trunk report at the
+# top. The report is handed off whether or not its budgets are met; make
+# signoff judges them. Every view is then read back from the hand-off folder.
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_READBACK := $(HANDOFF_DIR)/readback
+HANDOFF_LEVELS   := $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
 
 handoff: gds-channel views-channel gds-top views-top
 	$(MAKE) trunk-report || echo "handoff: the trunk report misses its budgets"
+	rm -rf $(HANDOFF_LEVELS) $(HANDOFF_READBACK)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
@@ -140,3 +144,45 @@ handoff: gds-channel views-channel gds-top views-top
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(SDC_COMMON) $(HANDOFF_DIR)/$$level/; \
 	done
 	cp $(STA_DIR)/trunk_report.txt $(HANDOFF_DIR)/dce_top/
+	$(MAKE) handoff-readback
+	cd $(HANDOFF_DIR) && find $(LEVELS) -type f | sort | xargs sha1sum > SHA1SUMS
+
+# Read-back: the GDS for its partition and fill, the partition's outline and
+# views in the routed top, whose paths through the partition's ports are timed
+# again flat on the handed-off netlists and SPEF, and the top's outline and
+# views alone in a wrapper.
+HANDOFF_SESSIONS     := func-SS func-FF shift-SS
+HANDOFF_TOP_SESSIONS := func-SS func-TT func-FF shift-SS shift-TT shift-FF
+
+# A failed session shows the end of its log: $(call readback_failed,LOG)
+readback_failed = { tail -20 $(1); echo "FAIL  read-back, log $(1)"; exit 1; }
+
+.PHONY: handoff-readback
+
+handoff-readback:
+	@mkdir -p $(HANDOFF_READBACK)
+	$(KLAYOUT) -zz -r scripts/readback_gds.py \
+	  -rd gds_files="$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level).gds)" -rd partition=dce_channel \
+	  -rd report=$(HANDOFF_READBACK)/gds.txt > $(HANDOFF_READBACK)/gds.log 2>&1 \
+	  || $(call readback_failed,$(HANDOFF_READBACK)/gds.log)
+	for session in $(HANDOFF_SESSIONS); do \
+	  mode=$${session%-*}; corner=$${session#*-}; \
+	  folder=$(HANDOFF_READBACK)/partition_$${mode}_$$corner; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DEF=$(TOP_DIR)/final.def READBACK_MODE=$$mode \
+	    READBACK_CORNER=$$corner READBACK_OUT=$$folder \
+	    $(STA_RUN) scripts/readback_partition.tcl > $$folder.log 2>&1 || $(call readback_failed,$$folder.log); \
+	  HANDOFF_DIR=$(HANDOFF_DIR) READBACK_PATHS=$$folder/boundary.tsv READBACK_MODE=$$mode \
+	    READBACK_CORNER=$$corner READBACK_OUT=$(HANDOFF_READBACK)/flat_$${mode}_$$corner \
+	    $(STA_RUN) scripts/readback_flat.tcl > $(HANDOFF_READBACK)/flat_$${mode}_$$corner.log 2>&1 \
+	    || $(call readback_failed,$(HANDOFF_READBACK)/flat_$${mode}_$$corner.log); \
+	done
+	for session in $(HANDOFF_TOP_SESSIONS); do \
+	  mode=$${session%-*}; corner=$${session#*-}; \
+	  folder=$(HANDOFF_READBACK)/top_$${mode}_$$corner; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_OUT=$$folder \
+	    $(STA_RUN) scripts/readback_top.tcl > $$folder.log 2>&1 || $(call readback_failed,$$folder.log); \
+	done
+	for summary in $(HANDOFF_READBACK)/gds.txt $(HANDOFF_READBACK)/*/summary.txt; do \
+	  echo "== $$summary"; cat $$summary; echo; \
+	done > $(HANDOFF_READBACK)/readback.txt
+	@echo "handoff: read-back in $(HANDOFF_READBACK)/readback.txt"

@@ -7,43 +7,243 @@
 IZOLA-DCE read engine: integration notes
 ==========================================
 
-1. Placement in the chip
-========================
+The read engine (``dce_top``) is delivered as one hard block, which the chip
+places once for each x16 port. It contains four placements of the hardened
+channel partition (``dce_channel``, instances ``u_channel0`` to
+``u_channel3``), whose views are delivered as well for the chip's flat timing
+runs. Figures name the run that made them. Those of run 091 come from
+``make handoff`` on the layouts of run 027 (partition of commit 9b0338a, top
+of commit 3f9e3b4). Times are in ps at the SS corner with the constraints'
+5% late derate unless a corner is named.
 
-The engine is a hard block of 1.3:1 with its long side south. Its AXI ports
-and clk_pcie are on the south edge and face the PCIe controller, and its clock,
-credit, register and scan ports are on the west edge. The chip's PCIe-to-GPU
-buses may use every third M7 track over the block, which the block leaves
-free. M8 and M9 carry the block's power mesh and are fed from the bump array
-that the specification gives in section 4.4.
+1. Outline and pins
+===================
+
+The outline is taken from the top's final DEF (run 027), as listed below.
+
+================ ====================== ================================
+Level            Size (um)              Placement
+================ ====================== ================================
+dce_top          475.200 x 366.660      1.30:1, long side south
+dce_channel      100.656 x 199.260      four times, R0, along the north
+                                        edge of the top
+================ ====================== ================================
+
+The chip places only ``dce_top``. Its ports are grouped by interface below,
+with their count, side and layers from the top's LEF (run 091). Positions
+run from the die's south-west corner.
+
+================= ===== ===== ====== ======= ================================
+Group             In    Out   Side   Layers  Position (um)
+================= ===== ===== ====== ======= ================================
+s_axi\_           616   9     south  M3, M5  x = 2.0 to 188.3
+m_axi\_           8     694   south  M3, M5  x = 247.6 to 473.1
+clk_pcie          1           south  M5      x = 236.6
+pcie_rst_n        1           south  M5      x = 238.6
+credit\_          1     33    west   M4, M6  y = 2.0 to 164.8
+ahb\_             52    34    west   M4, M6  y = 2.0 to 164.8
+scan\_            23    20    west   M4, M6  y = 2.0 to 164.8, scan_clk at
+                                             154.0 on M4
+clk_core          1           west   M6      y = 183.3
+core_rst_n        1           west   M6      y = 94.0
+clk_fab           1           west   M4      y = 153.9
+fab_rst_n         1           west   M4      y = 111.0
+VDD, VSS                      face   M9      23 straps each (section 5)
+================= ===== ===== ====== ======= ================================
+
+The scan group holds scan_clk, scan_mode, scan_en, scan_in[19:0] and
+scan_out[19:0]. In the functional views 49 pins have no timing arc: the
+constant outputs (credit_data[28:10], m_axi_awaddr[5:0], m_axi_awlen,
+m_axi_awsize, m_axi_awburst, m_axi_wlast and s_axi_bresp[0]), the inputs
+that nothing reads (s_axi_wlast, m_axi_bid, ahb_haddr[1:0] and
+ahb_htrans[0]), and scan_clk and scan_mode, which functional mode holds at 0.
 
 2. Clocks
 =========
 
-clk_core is the main clock at 1.0 GHz. The engine's insertion delay from the
-clk_core and clk_pcie pins to any flop or SRAM is at most 600 ps at the SS
-corner, so that the chip can balance it against the PCIe controller. clk_pcie
-and clk_fab are asynchronous to clk_core and to each other, and every crossing
-inside the engine is synchronised. scan_clk is used only while scan_mode is 1.
+The clock pins and their insertion are listed below. Latest is the late
+arrival at the last sink, flop or SRAM, from the trunk report (run 091).
+Mean is the mean arrival at the top's own registers, midway between early
+and late, which the top's port budgets count from (the views'
+``*_clocks.txt``, run 091). For clk_fab and scan_clk the range is the
+views' clock-tree arcs at a sharp input edge, earliest to latest sink and
+without derate.
 
-3. Resets
-=========
+========= ======== ============== ============== ============= =============
+Clock     Period   Latest, SS     Latest, FF     Mean, SS      Mean, FF
+========= ======== ============== ============== ============= =============
+clk_core  1.0 ns   506.9 (est.)   338.0 (est.)   416.1         274.1
+clk_pcie  2.0 ns   473.1          294.4          417.0         267.2
+clk_fab   4.0 ns   414.6 to 432.1 265.4 to 277.3 424.8         272.2
+scan_clk  10 ns    500.9 to 582.1 348.4 to 406.5 534.6         364.6
+========= ======== ============== ============== ============= =============
 
-Each domain has its own active-low reset, which may be asserted at any time and
-must stay asserted for at least 32 ns with every clock running. A reset of
-clk_core or clk_pcie restarts every stream's window at line 0 and drops every
-chunk in flight, so the SSDs' queues must be restarted with it. A reset of
-clk_fab returns only the registers to their reset values.
+The latest clk_core sink is a history macro's clock pin, whose load comes
+from the macro's typical-only view, so the figures marked est. are
+estimates. The specification's limit is 600 ps on both fast clocks, which
+holds by 93.1 ps (clk_core) and 126.9 ps (clk_pcie).
 
-4. Sender rules
+The PCIe controller must clock its side of s_axi and m_axi 417.0 ps after the
+engine's clk_pcie pin at SS (267.2 ps at FF) for the budgets of section 3 to
+hold as signed off. A controller clocked earlier takes the difference from
+its own share of the budget. clk_pcie and clk_fab are asynchronous to
+clk_core and to each other, and every crossing is synchronised inside the
+engine. scan_clk runs only while scan_mode is 1.
+
+The trunk budgets of the specification (section 3.2) are met with the
+margins below (run 091). Each figure is the worst of its kind at SS.
+
+=================================== ============ ============ ========
+Segment                             clk_core     clk_pcie     Budget
+=================================== ============ ============ ========
+pin to regional gate                243.9        242.1        260
+pin to partition clock port         273.4        265.3        290
+partition port to its latest sink   233.5 (est.) 207.8        280
+gates of one clock apart            6.2          6.3          25
+internal insertion, four placements 0.2          0.4          5
+skew across the hierarchy           62.7 (est.)  30.4         100
+=================================== ============ ============ ========
+
+3. Port budgets
 ===============
 
-A sender writes whole, aligned 64-byte lines with INCR bursts inside its
-stream's window, which starts at the freed line F of the last credit message
-and is 32 lines long. After a reset F is 0. A write outside these rules is
-answered with SLVERR and dropped, and the stream's data is unchanged.
+Each budget is the outside's share of the cycle, counted from the mean clock
+arrival of section 2 at the engine's registers. The minimum is 0 on every
+port. Inputs are driven by a BUFx2_ASAP7_75t_R and outputs carry 4 fF at the
+top (2 fF at the partition). Setup uncertainty is 30, 60, 120 and 300 ps on
+clk_core, clk_pcie, clk_fab and scan_clk, hold uncertainty 10 ps, and the
+derates are 0.95 and 1.05 (0.90 and 1.10 on the macros). The top's budgets
+in functional mode are listed below.
 
-5. Software
+============== ========= ================ ================ ======================
+Group          Clock     Input (ps)       Output (ps)      Note
+============== ========= ================ ================ ======================
+s_axi\_        clk_pcie  900              900
+m_axi\_        clk_pcie  1,000            1,000
+credit\_       clk_core  400              400
+ahb\_          clk_fab   2,200            2,200
+core_rst_n     clk_core  bound 1,000                       no hold check
+pcie_rst_n     clk_pcie  bound 2,000                       no hold check
+fab_rst_n      clk_fab   bound 4,000                       no hold check
+scan_in        clk_core  bound 1,000                       held still
+scan_out       clk_core                   bound 1,000,     held low by scan_en
+                                          100 outside
+============== ========= ================ ================ ======================
+
+A bound is a set_max_delay that ignores clock latency. In shift mode every
+input of the groups above, scan_in included, has 4,000 ps and every output
+6,000 ps of the 10 ns scan_clk cycle, and the resets are bounded to
+10,000 ps. The partition's budgets, for the chip's flat runs, are listed
+below.
+
+=============================================== ========= =========== ===========
+Ports                                           Clock     Input (ps)  Output (ps)
+=============================================== ========= =========== ===========
+rst_core_n, rst_core_hs_n, in\_                 clk_core  400
+in_taken, ch_idle, hs_ack, hs_rdata             clk_core              600
+rst_pcie_n, eg_ready                            clk_pcie  800
+eg\_ (outputs)                                  clk_pcie              1,200
+hs_req, hs_write, hs_stream, hs_index, hs_wdata clk_fab   bound 2,000
+scan_in, scan_out                               clk_core  bound 1,000 0
+shift mode, every port                          scan_clk  4,000       6,000
+=============================================== ========= =========== ===========
+
+The constraints take the reference register from the sign-off command's SDC
+helper (``at_mean_arrival``), which they source. A chip flow without it can
+give each budget as ``-clock CLK`` and add the mean arrival of section 2.
+
+4. Layers and reserved tracks
+=============================
+
+The layers are used as listed below (run 027).
+
+============ ================================= ================================
+Layer        dce_top                           dce_channel
+============ ================================= ================================
+M1 to M6     signals, clocks on M4 to M6       signals, clocks on M4 to M6
+M7           signals, no clock, every third    not used
+             track free for the chip
+M8, M9       power mesh only                   not used
+============ ================================= ================================
+
+Every third M7 track over the whole outline is reserved for the chip's
+PCIe-to-GPU buses. These are the 2,475 vertical tracks at
+x = 0.016 + k * 0.192 um (k = 0 to 2,474), over the full height, and they
+carry no wire of the engine (route stage of run 027). The top's LEF states
+them in a comment ahead of the macro and obstructs M7 in 2,476 strips that
+leave each track open 0.096 um wide, its width and the layer's spacing on
+either side. The LEF obstructs M1 to M6, M8 and M9 over the whole outline.
+The read-back found all 2,475 tracks open (run 091).
+
+5. Power
+========
+
+The engine has one supply, VDD and VSS, on M9 straps 1.6 um wide in VDD and
+VSS pairs every 19.968 um, which are its supply pins. It is fed from a bump
+array whose pads sit on these straps, as listed below (the specification,
+section 4.4, and run 071).
+
+=========================== ===================================================
+Item                        Value
+=========================== ===================================================
+pad                         16 um square, centred on an M9 strap of its net
+VDD array                   108 pads, 12 columns by 9 rows at 39.936 um, first
+                            pad centred at (23.504, 22.119) um
+VSS array                   88 pads, 11 columns by 8 rows at 39.936 um, first
+                            pad centred at (40.784, 42.087) um
+macro power assumed         1.5 mW a history macro, 1.0 mW a reorder macro
+=========================== ===================================================
+
+The 3% static drop of each rail is shared between the levels, because their
+drops add. The shares and the measured drops are listed below. The top's
+figure is open and is being worked on, and the engine does not meet the 3%
+until it closes.
+
+============= ======= ================= ================= ======== ========
+Level         Share   VDD               VSS               Status   Run
+============= ======= ================= ================= ======== ========
+dce_channel   1%      0.34%             0.35%             met      028
+dce_top       2%      3.84%             5.29%             open     071
+============= ======= ================= ================= ======== ========
+
+The top's drop lies at the reorder macros, south of centre. The partition's
+supply pins are M6 straps, which the top's mesh joins, and the chip never
+connects to them.
+
+6. Resets
+=========
+
+The engine has one active-low reset for each clock, listed below. Each is
+asserted asynchronously and released inside the engine through a
+synchroniser.
+
+============ ========= ======== ============================================
+Reset        Clock     Side     Effect
+============ ========= ======== ============================================
+core_rst_n   clk_core  west     windows restart at line 0, chunks in flight
+                                are dropped, channels and handshakes clear
+pcie_rst_n   clk_pcie  south    as core_rst_n, and the AXI slave and master
+                                return to idle
+fab_rst_n    clk_fab   west     registers return to their reset values
+============ ========= ======== ============================================
+
+Each reset must stay asserted for at least 32 ns (8 cycles of clk_fab) with
+every clock running. The resets need no order: each may be asserted and
+released alone, or with the others, at any time. After its release each
+domain leaves reset within 4 cycles of its own clock. No port accepts a
+transfer while the logic behind it is in reset ("IZOLA-DCE read engine:
+interface", section 2).
+
+7. Sender rules
+===============
+
+A sender writes whole, aligned 64-byte lines (s_axi_awsize 6, all strobes
+set) with INCR bursts inside its stream's window, which starts at the freed
+line F of the last credit message and is 32 lines long. After a reset F is 0.
+Each beat outside these rules is dropped and leaves the stream's data
+unchanged, and its burst is answered with SLVERR.
+
+8. Software
 ===========
 
 Software reads each stream's status, last CRC and chunk counts through the
@@ -51,10 +251,197 @@ stream registers. A stream stopped by a header error is restarted by writing
 STREAM_CTRL with RESTART and the line of the next good chunk in RESUME_LINE.
 The lines before it are released and credited without being parsed.
 
-6. Hand-off views
-=================
+9. Test mode
+============
 
-The block is delivered as GDS, a LEF abstract, timing views for the SS and FF
-corners, the gate-level netlist, parasitics and the constraints of both modes
-(func and shift). The views of the partition are delivered in the same form
-for the chip's flat timing runs.
+Scan is controlled by the pins listed below.
+
+=========== ===================================================================
+Pin         Use
+=========== ===================================================================
+scan_mode   1 selects scan_clk at the root of every clock
+scan_en     1 selects the scan path of every scan flop and holds every clock
+            gate open, 0 holds every scan_out low
+scan_clk    shift clock, 100 MHz
+=========== ===================================================================
+
+In shift mode clk_core, clk_pcie and clk_fab stand still. Capture is not
+timed. Each chain runs from scan_in[n] to scan_out[n], and its polarity
+follows the netlist, since ASAP7's scan flop has only an inverting output.
+The chains are listed below (run 027).
+
+============== ============== ================================ ================
+Chains         Level          Flops                            Lockup latches
+============== ============== ================================ ================
+0 to 3         u_channel0     2,501, 2,501, 2,500, 2,500       1, on chain 3
+4 to 7         u_channel1     as chains 0 to 3                 1, on chain 7
+8 to 11        u_channel2     as chains 0 to 3                 1, on chain 11
+12 to 15       u_channel3     as chains 0 to 3                 1, on chain 15
+16 to 19       dce_top        1,115, 1,115, 1,115, 1,114       2, on chain 17
+============== ============== ================================ ================
+
+A lockup latch (DLLx1 or DLLx2) stands where a chain passes to another clock
+tree. The handed-off netlists hold 10,002 scan flops in each partition and
+4,459 at the top, with these latches (run 091).
+
+10. Hand-off views
+==================
+
+10.1 Files
+----------
+
+``make handoff`` builds both levels to GDS and views, runs the trunk report,
+and collects the files below in build/handoff, one folder for each level,
+with a SHA1SUMS list. LEVEL stands for dce_top or dce_channel, ROLE for slow,
+typical or fast, CORNER for SS, TT or FF and MODE for func or shift. Sizes
+are those of run 091.
+
+========================== ============ ============ ============================
+File                       dce_top      dce_channel  Content
+========================== ============ ============ ============================
+LEVEL.gds                  177.1 MB     73.4 MB      layout, the top with the
+                                                     partitions and fill merged
+LEVEL.lef                  331 kB       142 kB       outline, pins, obstructions
+LEVEL.v                    18.5 MB      8.8 MB       netlist with scan
+LEVEL_ROLE.lib             3.7 to 3.8   3.9 to 4.2   timing view, functional
+                           MB           MB           mode
+LEVEL_shift_ROLE.lib       3.8 MB       3.9 to 4.2   timing view, shift mode
+                                        MB
+LEVEL_*ROLE_clocks.txt     under 1 kB   under 1 kB   mean clock arrival of each
+                                                     view
+LEVEL_CORNER.spef          111.6 MB     66.6 MB      parasitics
+LEVEL_MODE.sdc             3 to 8 kB    2 to 6 kB    constraints as signed off
+dce_drive.sdc, dce_ocv.sdc under 1 kB   under 1 kB   files that both modes source
+trunk_report.txt           6 kB                      trunk latency at SS and FF
+========================== ============ ============ ============================
+
+The top's GDS holds the partition's routed layout as the ``dce_channel``
+cell, placed four times, with 292,161 fill and decap cells at the top and
+65,103 in each partition. The history and reorder macros stay empty cells,
+since the kit has no drawn layout for them. The views of each corner and mode
+are written in a session of their own, from constraints without the ports'
+driving cell, as the sign-off command expects of a partition's views. The
+shift views of the partition give clk_pcie a scan clock of its own, so that
+its arcs keep their clock pin. The kit has one set of extraction rules, so
+the SPEF of the three corners hold the same values. Arcs through the macros
+rest on their typical-only views with 0.90 and 1.10 derates, so every
+figure of such an arc is an estimate.
+
+10.2 Read-back
+--------------
+
+Every view was read back from build/handoff, as listed below (run 091).
+
+================== ==========================================================
+Session            Result
+================== ==========================================================
+GDS                both levels: one top cell each, the partition cell placed
+                   four times, fill at both levels
+partition views    LEF and Liberty in the routed top, func SS, func FF and
+                   shift SS: all 892 signal pins of the outline have a port in
+                   each view, the four placements link, every port bus is
+                   timed
+top views          LEF and Liberty in a wrapper, three corners and both modes:
+                   all 1,496 signal pins have a port in each of the six views,
+                   no reserved track is obstructed
+netlists and SPEF  flat, func SS, func FF and shift SS: both levels link with
+                   their SPEF, and the scan flops and latches of section 9 are
+                   found
+================== ==========================================================
+
+Read alone, the top's views count every arc from its clock pins with the
+insertion inside. With the outside clocked at the mean arrival of section 2,
+their worst slacks at SS are +130.4 ps into the view (clk_pcie, setup) and
++166.5 ps out of it (clk_core, setup), and hold holds by at least +116.8 ps.
+
+10.3 Views against flat timing
+------------------------------
+
+The top's flow times the top on the partition's views. Its figures are set
+against the flat timing of both netlists (``make flat-timing``) below, at SS
+in functional mode (run 091).
+
+=========================================== ============ ============ =========
+Figure (ps)                                 On the views Flat         Diff.
+=========================================== ============ ============ =========
+setup WNS at the top's endpoints, flow      +92.6        +95.6        -3.0
+setup WNS at the top's endpoints, read-back +96.3        +95.6        +0.7
+hold WNS at the top's endpoints, read-back  +43.5        +43.5        0.0
+worst boundary setup path (rst_core_hs_n)   +175.81      +175.80      +0.01
+worst boundary hold path (in_data)          +184.56      +184.67      -0.11
+=========================================== ============ ============ =========
+
+The flow's figure comes from its ECO stage, which loads both corners and
+both modes in one session. The read-back loads one corner, as flat timing
+does. The two boundary paths are the worst that flat timing lists across the
+partitions' ports, from a reset synchroniser of the top to a handshake
+register of u_channel3, and from dispatch into u_channel1's input buffer.
+
+The worst path through each port bus of each placement was timed on the views
+and again flat, through the same partition pins to the same top register.
+The differences, views less flat, are listed below (run 091).
+
+======================================= ======== ======= =====================
+Paths                                   Corner   Count   Views less flat (ps)
+======================================= ======== ======= =====================
+timed against a clock edge              SS       115     -0.65 to +0.38
+timed against a clock edge              FF       115     -0.44 to +0.17
+shift mode, data ports                  SS       184     -1.05 to +0.42
+crossings out of eg\_, hs_rdata, hs_ack SS       25      -196.3 to -188.4
+crossings out of eg\_, hs_rdata, hs_ack FF       25      -127.1 to -122.9
+hs\_ inputs, top's handshake bound      SS       16      -1,842.6 to -1,839.4
+scan_in, functional mode                SS       4       +210.7 to +210.8
+scan ports, shift mode                  SS       16      -70.9 to +13.1
+======================================= ======== ======= =====================
+
+Paths timed against a clock agree within 1.1 ps. Eight paths of the views
+have none flat: hs_wdata's bits 31:26 and 15:1 are read by nothing inside
+the partition, and in functional mode scan_out is held low. The other rows
+differ by construction:
+
+* A crossing bounded with ``-ignore_clock_latency`` drops the latency up to
+  the partition's pin, but a view's clock-to-output arc holds the
+  partition's own insertion (about 190 ps at SS and 125 ps at FF), so the
+  views read those paths that much pessimistic.
+* The top's bound of 2,000 ps on the handshake fields ends at the
+  partition's pins, which only the views can end a path at. Flat, the
+  clk_fab crossing's 4,000 ps bound applies to the whole path.
+* In functional mode flat timing stops a scan_in path at the scan
+  multiplexer that scan_en holds off, while the view ends it at the
+  partition's pin, so the two paths end at different pins.
+* The scan ports' budgets count from the mean arrival at the top's
+  registers, which takes in the partitions' registers only flat.
+
+11. Known misses and weaknesses
+===============================
+
+The design is not signed off. The misses and weaknesses that concern the
+chip are listed below.
+
+================================== ================================ ==========
+Item                               Figure                           Run
+================================== ================================ ==========
+top static drop                    3.84% VDD, 5.29% VSS against the 071
+                                   top's 2%, at the reorder macros
+whole sign-off of the top          not run on the present layout;   070
+                                   27 checks passed on the layout
+                                   before
+top scan shift, balanced chains    not run                          027
+top's own idle power               46.3% of full load (the engine   080
+                                   8.00% against 15%)
+func views, scan_out arcs          read alone at SS, scan_out[19]   091
+                                   misses its 1,000 ps bound by
+                                   189.4 ps, since the arc holds
+                                   the insertion
+views, bounded crossings           about 190 ps pessimistic against 091
+                                   flat at SS (section 10.3)
+top's handshake bound              applies on the partition's views 091
+                                   only, not flat
+SRAM timing                        typical-only views, every macro  all
+                                   arc an estimate
+================================== ================================ ==========
+
+In functional mode scan_en is 0 and every scan_out is held low, so the
+scan_out miss has no effect on function. A view holds no case analysis, so a
+chip run on the functional views reports it unless its own constraints leave
+the scan_out paths out of functional mode.

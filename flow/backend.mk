@@ -59,15 +59,24 @@ $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def flow/stream_gds.py
 # Views
 # ------------------------------------------------------------------------------
 
-# One session a corner, since a view written with several corners loaded
-# takes the slow corner's clock-to-output.
+# One session a corner and mode, since a view written with several corners
+# loaded takes the slow corner's clock-to-output. The functional session of a
+# corner extracts its SPEF, which the shift session of that corner reads.
+CHANNEL_SHIFT_LIBS := $(CHANNEL_DIR)/views/dce_channel_shift_slow.lib \
+                      $(CHANNEL_DIR)/views/dce_channel_shift_typical.lib \
+                      $(CHANNEL_DIR)/views/dce_channel_shift_fast.lib
 ROUTED_VIEWS := $(CHANNEL_DIR)/views/dce_channel.lef $(CHANNEL_DIR)/views/dce_channel_slow.lib \
-                $(CHANNEL_DIR)/views/dce_channel_typical.lib $(CHANNEL_DIR)/views/dce_channel_fast.lib
+                $(CHANNEL_DIR)/views/dce_channel_typical.lib $(CHANNEL_DIR)/views/dce_channel_fast.lib \
+                $(CHANNEL_SHIFT_LIBS)
 
-$(ROUTED_VIEWS) &: $(CHANNEL_DIR)/routed.odb flow/views.tcl $(CHANNEL_SDC) $(FLOW_COMMON)
+$(ROUTED_VIEWS) &: $(CHANNEL_DIR)/routed.odb flow/views.tcl $(CHANNEL_SDC) constraints/dce_channel_shift.sdc \
+    $(FLOW_COMMON)
 	$(call run_logged,$(CHANNEL_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_ss.log)
 	$(call run_logged,$(CHANNEL_ENV) FLOW_CORNER=TT $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_tt.log)
 	$(call run_logged,$(CHANNEL_ENV) FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_ff.log)
+	$(call run_logged,$(CHANNEL_ENV) FLOW_MODE=shift FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_shift_ss.log)
+	$(call run_logged,$(CHANNEL_ENV) FLOW_MODE=shift FLOW_CORNER=TT $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_shift_tt.log)
+	$(call run_logged,$(CHANNEL_ENV) FLOW_MODE=shift FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(CHANNEL_DIR)/views_shift_ff.log)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -149,17 +158,26 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/stream_
 	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd gds_file=$@ \
 	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_files="$(TOP_GDS_CELLS)",$(TOP_DIR)/gds.log)
 
-# One session a corner, each with the partition's view of that corner.
+# One session a corner and mode, each with the partition's view of that
+# corner and mode. The outline keeps the chip's reserved M7 tracks open.
 TOP_VIEWS := $(TOP_DIR)/views/dce_top.lef $(TOP_DIR)/views/dce_top_slow.lib \
-             $(TOP_DIR)/views/dce_top_typical.lib $(TOP_DIR)/views/dce_top_fast.lib
+             $(TOP_DIR)/views/dce_top_typical.lib $(TOP_DIR)/views/dce_top_fast.lib \
+             $(TOP_DIR)/views/dce_top_shift_slow.lib $(TOP_DIR)/views/dce_top_shift_typical.lib \
+             $(TOP_DIR)/views/dce_top_shift_fast.lib
 CHANNEL_LEF := $(CHANNEL_DIR)/views/dce_channel.lef
 
-$(TOP_VIEWS) &: $(TOP_DIR)/eco.odb $(TOP_BLOCK) flow/views.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP_VIEWS) &: $(TOP_DIR)/eco.odb $(TOP_BLOCK) $(CHANNEL_SHIFT_LIBS) flow/views.tcl $(TOP_SDC) $(FLOW_COMMON)
 	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_ss.log)
 	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_typical.lib" \
 	  FLOW_CORNER=TT $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_tt.log)
 	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_fast.lib" \
 	  FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_ff.log)
+	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_shift_slow.lib" \
+	  FLOW_MODE=shift FLOW_CORNER=SS $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_shift_ss.log)
+	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_shift_typical.lib" \
+	  FLOW_MODE=shift FLOW_CORNER=TT $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_shift_tt.log)
+	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_shift_fast.lib" \
+	  FLOW_MODE=shift FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_shift_ff.log)
 
 # A whole run of the top takes longer than the partition's, most of it in DRC.
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v $(TOP_VIEWS)

@@ -111,10 +111,13 @@ clock-insertion: flat-func-SS flat-func-FF
 	  STA_INTERNAL_PS=$(STA_INTERNAL_PS) STA_INTERNAL_SPREAD_PS=$(STA_INTERNAL_SPREAD_PS) \
 	  STA_GATE_SPREAD_PS=$(STA_GATE_SPREAD_PS) tclsh scripts/clock_insertion.tcl
 
-# The trunk report is the hand-off item of the top.
+# The trunk report is the hand-off item of the top: the gates and ports of
+# both clocks, the partitions' own insertion and the margin to each budget.
 trunk-report: flat-func-SS flat-func-FF
 	STA_FLAT_DIR=$(STA_FLAT) STA_REPORT=$(STA_DIR)/trunk_report.txt \
 	  STA_GATE_BUDGET_PS=$(STA_GATE_BUDGET_PS) STA_PORT_BUDGET_PS=$(STA_PORT_BUDGET_PS) \
+	  STA_INTERNAL_PS=$(STA_INTERNAL_PS) STA_INTERNAL_SPREAD_PS=$(STA_INTERNAL_SPREAD_PS) \
+	  STA_GATE_SPREAD_PS=$(STA_GATE_SPREAD_PS) STA_INSERTION_PS=$(STA_INSERTION_PS) \
 	  tclsh scripts/trunk_report.tcl
 
 # ------------------------------------------------------------------------------
