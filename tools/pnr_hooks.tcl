@@ -25,3 +25,13 @@ proc repair_held_ports {} {
 proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# ------------------------------------------------------------------------------
+# Crosstalk
+# ------------------------------------------------------------------------------
+
+# Repair buffers nets into and over hardened blocks against crosstalk unless
+# told otherwise. The setting stays in the database for the later stages.
+proc skip_crosstalk_repair {} {
+  set_signoff_parts -noise_cures 0
+}
