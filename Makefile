@@ -105,7 +105,7 @@ model:
 # even after another has failed, and the target fails unless the command says
 # SIGNOFF PASS at both levels and every script passes.
 SIGNOFF_JOBS    ?= 4
-SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top
+SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top bumps-top
 SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power
 
 signoff:

@@ -179,6 +179,12 @@ $(TOP_VIEWS) &: $(TOP_DIR)/eco.odb $(TOP_BLOCK) $(CHANNEL_SHIFT_LIBS) flow/views
 	$(call run_logged,$(TOP_ENV) FLOW_DATABASE=eco FLOW_BLOCK_VIEWS="$(CHANNEL_LEF) $(CHANNEL_DIR)/views/dce_channel_shift_fast.lib" \
 	  FLOW_MODE=shift FLOW_CORNER=FF $(PNR_RUN) flow/views.tcl,$(TOP_DIR)/views_shift_ff.log)
 
+# The sign-off feed points follow the M9 straps of the final layout, so the
+# configuration that holds them is written again from its DEF.
+.PHONY: bumps-top
+bumps-top: $(TOP_DIR)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/dce_top.bumps.toml
+
 # A whole run of the top takes longer than the partition's, most of it in DRC.
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/dce_top.toml -j $(FLOW_THREADS) --out build/signoff/dce_top

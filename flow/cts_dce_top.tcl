@@ -340,7 +340,9 @@ report_trunk cts_built
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $top_hold_margin
+set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose
 

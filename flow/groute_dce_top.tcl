@@ -91,7 +91,9 @@ report_corners groute
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $top_hold_margin
+set_dont_use $hold_buffers
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

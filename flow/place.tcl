@@ -10,6 +10,11 @@ read_constraints $level_sdc_func
 source $rc_file
 set_dont_use $dont_use
 
+# No sign-off limit times crosstalk, so the top's repair leaves it alone.
+if {!$crosstalk_repair} {
+  skip_crosstalk_repair
+}
+
 # The kit's clock wire value is for a thin layer, and the trunk and legs run
 # on M5 and M6.
 set_wire_rc -clock -layer M5
@@ -18,7 +23,14 @@ set_wire_rc -clock -layer M5
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -virtual_cts -density $place_density
+# At the top the cells are still spreading towards their units when the
+# timing-driven passes repair the netlist, so their buffers are not kept.
+if {$place_keep_resize} {
+  global_placement -timing_driven -virtual_cts -density $place_density
+} else {
+  global_placement -timing_driven -virtual_cts -density $place_density \
+    -keep_resize_below_overflow 0
+}
 
 # Chains go in by location once the flops have their places.
 source flow/scan_chains.tcl

@@ -42,3 +42,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 067-top-buffers,dce_top,global route,0.0684,0.0,0.0200,2,,
 028-channel-signoff-balanced-scan,dce_channel,signoff,0.0294,0.0,0.0094,,0,7825
 091-handoff-views,dce_top,views,0.0926,0.0,,,,
+073-top-buffers-applied,dce_top,route,0.0521,0.0,0.0157,12,0,
+072-top-drop-grid,dce_top,signoff,,,,,,

@@ -7,7 +7,7 @@
 """Write the sign-off feed points of the top's supply bumps.
 
 The bumps of each rail stand on a square array of two M9 strap pitches, the
-VSS array one pitch from the VDD array in both directions, with each 16 um
+VSS array one pitch east of the VDD array in the same rows, with each 16 um
 pad centred on an M9 strap of its own net. A pad feeds its strap at points
 2 um apart along the strap's centre line. The points are read from the M9
 straps of a DEF and written as a configuration file that the top's sign-off
@@ -53,6 +53,12 @@ def read_straps(path):
                     straps.setdefault(net, []).append((x0, min(y0, y1), max(y0, y1), width))
     if units is None:
         sys.exit(f"bump_sources: {path} has no UNITS line")
+    # The mesh straps are the widest M9 stripes of each net. The grid also
+    # leaves narrow M9 pieces where it repairs short straps, and these carry
+    # no pad.
+    for net, lines in straps.items():
+        widest = max(width for *_, width in lines)
+        straps[net] = [line for line in lines if line[3] == widest]
     return units, straps
 
 
@@ -67,7 +73,7 @@ def feed_points(units, straps, first_row):
         for index, (x, bottom, top, _width) in enumerate(lines):
             if index % 2 != parity:
                 continue
-            y = bottom + first_row * pitch + parity * pitch
+            y = bottom + first_row * pitch
             while y + PAD_UM * units / 2 <= top:
                 steps = int(PAD_UM / POINT_STEP_UM)
                 for step in range(steps + 1):

@@ -68,6 +68,8 @@ set signal_layers     M2-M6
 set clock_layers      M4-M6
 set top_routing_layer M6
 set place_density     0.60
+set place_keep_resize 1
+set crosstalk_repair  1
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -76,15 +76,15 @@ set pdn_rail_width    0.018
 set pdn_rail_pitch    0.54
 set pdn_m5_width      0.12
 set pdn_m5_spacing    0.072
-set pdn_m5_pitch      5.4
+set pdn_m5_pitch      2.7
 set pdn_m5_offset     0.30
 set pdn_m6_width      0.288
 set pdn_m6_spacing    0.096
-set pdn_m6_pitch      5.4
+set pdn_m6_pitch      2.7
 set pdn_m6_offset     0.513
 
 # Mesh over the die, fed at bumps on M9 (VDD and VSS each on a 40 um array).
-set pdn_mesh_width    1.6
+set pdn_mesh_width    2.0
 set pdn_mesh_spacing  1.0
 set pdn_mesh_pitch    20.0
 set pdn_m6_m9_cut     0.078
@@ -112,6 +112,13 @@ set top_routing_layer M7
 set place_density     0.35
 set top_route_adjustment  0.05
 
+# Repair at the top buffers no net against crosstalk, which no sign-off limit
+# asks for, and keeps none of the buffers that timing-driven placement adds
+# while the cells are still spreading. Together these had put about 15,000
+# repair buffers on the buses (run 067).
+set place_keep_resize 1
+set crosstalk_repair  0
+
 # Single-track overflows at a few dozen gcell edges, such as over the reorder
 # macros where M6 is the only layer across, are left to the detailed router,
 # which then has to finish without markers. More stops the flow at global
@@ -122,6 +129,11 @@ set groute_overflow_limit 50
 # 12 ps below the flow's extraction, so hold repair at the top keeps 20 ps
 # rather than the partition's 10.
 set top_hold_margin       20
+
+# Hold repair takes the kit's delay cells, which the bar on weak cells keeps
+# from every other step. HB4xp67 adds about 49 ps at FF, BUFx2 of the same
+# area 18 ps.
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------------------
 # Clock trunks
