@@ -42,8 +42,10 @@ their record under runs/.
      - high
      - Every output word readable from history at most 5 cycles after it is
        produced, at every accepted depth.
-     - test=linked (offsets RECENT_BYTES+1 to +8); depth runs at 40 and 64;
-       specification, section 2.4 (cycle table)
+     - test=linked (offsets RECENT_BYTES+1 to +8, and a chunk ending one byte
+       short of a word before history matches); depth runs at 40 and 64;
+       specification, section 2.4 (cycle table); project fault
+       history_write_late, caught by test=linked (runs/041)
    * - R3
      - One recent-output register shared by a channel's two streams: a linked
        chunk of stream 1 reads stream 0's bytes; a chunk ending inside a word
@@ -51,7 +53,8 @@ their record under runs/.
      - high
      - One register per stream; partial words wait in their stream's register.
      - test=linked (alternating linked chunks, offsets 1 to 64, every end
-       position)
+       position); project fault recent_register_shared, caught by
+       test=linked (runs/041)
    * - R4
      - Credit before ingress freed the slot gives SLVERR on a credited write;
        a relative frontier over-releases.
@@ -73,7 +76,8 @@ their record under runs/.
      - high
      - Every crossing pointer steps at most one line a cycle.
      - window message model; one-step assertions in the RTL; test=window
-       (hole filled behind landed lines)
+       (hole filled behind landed lines); project fault frontier_double_step,
+       caught by test=window (runs/041)
    * - R7
      - A bad header's untrusted length and destination were used.
      - high
@@ -95,7 +99,8 @@ their record under runs/.
      - Gate request also for handshakes, resets and the cycles after them, and
        scan_en; idle includes no handshake in flight.
      - four-state simulation from power-up; test=gates (restart while the gate
-       is closed)
+       is closed); regional-gate edge count in the idle run and after each
+       reset, in the project's own bench targets (runs/041)
    * - R10
      - M7 runs north and south, so neither trunk nor bus can run east on it.
      - high
@@ -112,7 +117,10 @@ their record under runs/.
      - At most 270 ps to the partition ports, 300 ps inside.
      - insertion script and trunk report at both corners. Runs 061 and
        080: insertion at most 466 ps at SS; regional gates at 235 to 244 ps,
-       over the 225 ps budget; partition ports at most 270 ps
+       over the 225 ps budget; partition ports at most 270 ps. Run 074:
+       insertion 535.1 ps at SS; the split drawn again in the specification
+       (gates 260, ports 290, partition tree 280 ps) is missed at the
+       clk_core gates (271.6 ps) and ports (301.6 ps) (open)
    * - R12
      - Skew allowances added to 105 ps against 100 ps.
      - medium
@@ -121,7 +129,9 @@ their record under runs/.
      - skew script on flat timing. Run 080 (clock tree stage, estimated
        wires): gates within 5 ps, 51 ps inside each partition, but 125 ps
        across the hierarchy and 96 ps among the top's sinks at SS, because
-       the reorder macros' read clocks run 80 ps ahead (open)
+       the reorder macros' read clocks run 80 ps ahead. Run 074, with those
+       clocks level: 74.7 ps across, 24.2 ps in the top, 51.6 ps in each
+       partition, gates within 13.1 ps
    * - R13
      - Hold buffers at the reorder macros' inputs could outgrow the top's cell
        estimate.
@@ -131,7 +141,9 @@ their record under runs/.
      - top cell count by class after the first routed hold repair. Run
        064: 6,454 hold buffers, 55 of them at the reorder macros; the top's
        own cells come to 48,977 against the planned 15,000, mostly bus
-       buffering (21,014) and input hold at the AXI ports (3,949)
+       buffering (21,014) and input hold at the AXI ports (3,949). Run 073:
+       without crosstalk repair and with the kit's hold cells, 33,102 cells,
+       5,090 buffers and 3,860 hold cells
    * - R14
      - The 2-line egress FIFO's round trip leaves about 1 ns of 16 ns.
      - medium
@@ -146,7 +158,9 @@ their record under runs/.
      - high
      - Writes are queued by age, and each takes its macro ahead of reads no
        later than the earliest read that could need it.
-     - tb/unit/dce_copy_engine_tb.sv (directed pattern); test=linked
+     - tb/unit/dce_copy_engine_tb.sv (directed pattern); test=linked;
+       project fault history_write_late, caught by test=linked and by the
+       unit bench (runs/041)
    * - R16
      - A word that joins two history matches can need one single-port macro
        twice (matches from bytes 6400 and 5608 at output byte 8000).
@@ -164,7 +178,8 @@ their record under runs/.
      - high
      - Both of a channel's gates are held open during any of the three resets
        and for the cycles after it.
-     - test=gates (pcie and fab reset with the channel idle mid-chunk)
+     - test=gates (pcie and fab reset with the channel idle mid-chunk);
+       project fault reset_gate_closed, caught by test=gates (runs/041)
    * - R18
      - A restart after a header error has no defined window position, and a
        window restart would jump a Gray pointer.
@@ -178,4 +193,5 @@ their record under runs/.
      - medium
      - The burst state survives a core reset; the burst is marked aborted,
        its remaining beats are taken and dropped, and its response is SLVERR.
-     - test=reset_core (burst open across the reset)
+     - test=reset_core (burst open across the reset); project fault
+       open_burst_lands, caught by test=reset_core (runs/041)

@@ -605,10 +605,10 @@ partitions' south ends, which the reorder macros keep out of.
 
 The partition's grid uses M1 and M2 rails with M5 and M6 straps, and its
 supply pins are on M6. The top has the same rails, M5 and M6 straps at half
-the partition's pitch (2.7 um) and an M8 and M9 mesh of 2.0 um straps over
-the whole die, joined to the partitions' M6 pins. The M9 straps stand in VDD
-and VSS pairs every 19.968 um, and each column of reorder macros stands under
-one pair, so that the stacks from M9 to M6 lie right above the macros, which
+the partition's pitch (2.7 um, M5 straps 0.216 um wide) and an M8 and M9
+mesh of 2.0 um straps over the whole die, joined to the partitions' M6 pins.
+The M9 straps stand in VDD and VSS pairs every 19.968 um, and each column of
+reorder macros stands under one pair, so that the stacks from M9 to M6 lie right above the macros, which
 draw the most current of the top. Most of the top's drop is in those stacks
 and in the vias from M5 to M6, so the denser M5 and M6 give each macro twice
 as many of them (run 072).

@@ -88,12 +88,12 @@ with 16 values changed by hand, and is not a sign-off result.
 4. Layout and result
 ====================
 
-The top's grid now has M5 and M6 straps every 2.7 um and M8 and M9 straps of
-2.0 um, and the VSS pads stand in the rows of the VDD pads (specification,
+The top's grid now has M5 and M6 straps every 2.7 um, M5 straps of 0.216
+um, and M8 and M9 straps of 2.0 um, and the VSS pads stand in the rows of the VDD pads (specification,
 section 4.4). The layout was built through routing with the repair settings
 of run 073, and its sign-off feed points were written again from its DEF.
-``signoff run signoff/dce_top.toml --only ir`` on that layout, which still
-had M5 straps of 0.216 um, read the lines below.
+``signoff run signoff/dce_top.toml --only ir`` on that layout read the lines
+below.
 
 .. code-block:: text
 
@@ -102,10 +102,17 @@ had M5 straps of 0.216 um, read the lines below.
            pass drop/VSS: 1.6894 % (at most 2), 11.8 mV at u_rob.g_group[1].g_macro[0].u_macro.u_macro (182.002, 18.72)
            fail pending/*: nothing fails under the pending row dce_top:ir: remove the row
 
-The row was removed. The trials gave the same drop with M5 straps of 0.12
-and 0.216 um once M9 is 2.0 um wide, so the committed grid keeps 0.12 um.
-The layout's first routing put the clk_core trunk 23 ps later at the gates
-than before, which the trunk report reads as a miss (run 073).
+The row was removed. Commit 874a8f6 then went back to M5 straps of 0.12
+um, because the trials had given the same drop for both widths with M9 at
+2.0 um. The whole run of that layout (run 075) read otherwise, on the cell
+powers of its own netlist::
+
+   fail drop/VDD: 2.1056 % (at most 2), 14.7 mV at u_rob.g_group[0].g_macro[6].u_macro.u_macro (162.13, 19.104)
+
+The grid therefore keeps M5 straps of 0.216 um, and the layout judged above
+is the one that the flow builds. The routed clk_core trunk of these layouts
+reaches the gates 23 to 29 ps later than before, which the trunk report
+reads as a miss (runs 073 and 074).
 
 The table below compares the runs.
 
@@ -121,6 +128,5 @@ VSS drop                          3.15%        5.29%        1.689%
 5. Not checked
 ==============
 
-The drop has not been judged on the committed layout with 0.12 um M5 straps
-outside the whole run. Current density is not judged by the command and was
+The 0.216 um layout has had no whole run. Current density is not judged by the command and was
 not checked.

@@ -44,3 +44,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 091-handoff-views,dce_top,views,0.0926,0.0,,,,
 073-top-buffers-applied,dce_top,route,0.0521,0.0,0.0157,12,0,
 072-top-drop-grid,dce_top,signoff,,,,,,
+075-top-signoff-new-grid,dce_top,signoff,0.0133,0.0,0.0177,4,0,

@@ -74,7 +74,7 @@ set tap_distance      25
 
 set pdn_rail_width    0.018
 set pdn_rail_pitch    0.54
-set pdn_m5_width      0.12
+set pdn_m5_width      0.216
 set pdn_m5_spacing    0.072
 set pdn_m5_pitch      2.7
 set pdn_m5_offset     0.30
