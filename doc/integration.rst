@@ -178,32 +178,32 @@ The read-back found all 2,475 tracks open (run 091).
 5. Power
 ========
 
-The engine has one supply, VDD and VSS, on M9 straps 1.6 um wide in VDD and
+The engine has one supply, VDD and VSS, on M9 straps 2.0 um wide in VDD and
 VSS pairs every 19.968 um, which are its supply pins. It is fed from a bump
 array whose pads sit on these straps, as listed below (the specification,
-section 4.4, and run 071).
+section 4.4, and run 072).
 
 =========================== ===================================================
 Item                        Value
 =========================== ===================================================
 pad                         16 um square, centred on an M9 strap of its net
 VDD array                   108 pads, 12 columns by 9 rows at 39.936 um, first
-                            pad centred at (23.504, 22.119) um
-VSS array                   88 pads, 11 columns by 8 rows at 39.936 um, first
-                            pad centred at (40.784, 42.087) um
+                            pad centred at (23.696, 22.119) um
+VSS array                   99 pads, 11 columns by 9 rows at 39.936 um, first
+                            pad centred at (40.592, 22.119) um
 macro power assumed         1.5 mW a history macro, 1.0 mW a reorder macro
 =========================== ===================================================
 
 The 3% static drop of each rail is shared between the levels, because their
-drops add. The shares and the measured drops are listed below. The top's
-figure is open and is being worked on, and the engine does not meet the 3%
-until it closes.
+drops add. The shares and the measured drops are listed below. Sign-off
+counts each reorder macro at its model's own 3.55 mW plus the assumed
+1.0 mW.
 
 ============= ======= ================= ================= ======== ========
 Level         Share   VDD               VSS               Status   Run
 ============= ======= ================= ================= ======== ========
 dce_channel   1%      0.34%             0.35%             met      028
-dce_top       2%      3.84%             5.29%             open     071
+dce_top       2%      1.935%            1.689%            met      072
 ============= ======= ================= ================= ======== ========
 
 The top's drop lies at the reorder macros, south of centre. The partition's
@@ -421,14 +421,14 @@ chip are listed below.
 ================================== ================================ ==========
 Item                               Figure                           Run
 ================================== ================================ ==========
-top static drop                    3.84% VDD, 5.29% VSS against the 071
-                                   top's 2%, at the reorder macros
-whole sign-off of the top          not run on the present layout;   070
-                                   27 checks passed on the layout
-                                   before
-top scan shift, balanced chains    not run                          027
-top's own idle power               46.3% of full load (the engine   080
-                                   8.00% against 15%)
+whole sign-off of the top          structure, crossings and         075
+                                   electrical fail (scan stitch
+                                   and its repair)
+clk_core trunk split               gates 271.6 ps against 260,      074
+                                   ports 301.6 ps against 290
+shift-mode hold, flat, FF          -5.6 ps inside the partitions    074
+top's own idle power               51.6% of full load (the engine   074
+                                   8.15% against 15%)
 func views, scan_out arcs          read alone at SS, scan_out[19]   091
                                    misses its 1,000 ps bound by
                                    189.4 ps, since the arc holds

@@ -20,7 +20,8 @@ project needs; only its SIGNOFF PASS counts as signed off.
 
 ## Status
 
-The design is not signed off. This status holds at commit COMMIT_HERE.
+The design is not signed off. This status holds at the commit that adds
+runs/075.
 
 The partition passes the whole sign-off run (SIGNOFF PASS, run 028) on the
 layout of commit 9b0338a, which every later commit rebuilds byte for byte
@@ -33,7 +34,11 @@ VDD bumps, no crosstalk repair and the kit's hold cells. Its static drop is
 now 1.935% on VDD and 1.689% on VSS against the top's 2% share (run 072),
 and it has 34,660 cells of its own instead of 50,066 (run 073). It routes
 with setup +13.3 ps at SS, hold +17.7 ps at FF and no router marker. The
-whole sign-off run of that layout (run 075) ended WHOLE_VERDICT. The project's
+whole sign-off run of the layout of commit 874a8f6, with M5 straps of 0.12
+um, failed structure, crossings, electrical and IR drop (VDD 2.11%), and
+passed slack, LVS, equivalence, gatesim, bench and coverage among
+others (run 075). The present layout fails the same structure, crossings and
+electrical items in a run of those checks and passes slack. The project's
 own scripts on it (run 074) pass except two: the routed clk_core trunk misses
 the specification's split (gates 271.6 ps against 260, ports 301.6 ps
 against 290, with insertion 535.1 ps within 600), and flat timing reads
@@ -51,7 +56,7 @@ The targets and the measured results are listed below.
 | Project faults of the design review | 6 of 6 caught by the top bench (R2/R15, R3, R6, R17, R19) | met | runs/041, run 075 |
 | Window protocol, Murphi models | both pass; every rule switched off gives a counterexample | met | `make model` |
 | Whole sign-off, partition, both modes | SIGNOFF PASS: setup +29.4 ps at SS, hold +9.4 ps at FF | met | runs/028 |
-| Whole sign-off, top, both modes | WHOLE_TABLE | open | runs/075 |
+| Whole sign-off, top, both modes | layout of 874a8f6: FAIL in structure (one undriven pin), crossings (a lockup latch after a synchroniser), electrical (slew) and IR; slack, LVS, equivalence, gatesim and bench pass | open | runs/075 |
 | Static IR drop 3% per rail (1% partition, 2% top) | partition 0.34% / 0.35%; top 1.935% / 1.689% (VDD / VSS), fed at the bump array | met | runs/028, runs/072 |
 | Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +15.7 ps; hold +9.7 ps in func mode, -5.6 ps in shift mode at FF | not met in shift mode | runs/074 |
 | Insertion at most 600 ps, clk_core and clk_pcie | 535.1 ps and 489.4 ps at SS | met | runs/074 |
@@ -74,7 +79,9 @@ skew, insertion and cell count closed; the project's own scripts, which
 `make signoff` runs; the hand-off views with their read-back (`make
 handoff`, runs/091) and the integration notes.
 
-Open: WHOLE_OPEN the clk_core trunk split; the shift-mode hold in flat
+Open: the top's structure, crossings and electrical items, all from the
+scan stitch and its repair (signoff/pending); a whole run of the present
+top; the clk_core trunk split; the shift-mode hold in flat
 timing; `make signoff` end to end from a clean checkout; release 1.0.
 
 Known weaknesses: the top's own cells idle at 51.6% of their full load (the
@@ -102,8 +109,9 @@ and the flow through global placement of the partition with its constraint,
 supply, floorplan and scan checks, equivalence of that netlist with the RTL,
 `signoff run --early` on both levels and `signoff run --only
 lock,design,bench,coverage` at the partition. `.ci/run` installs what these
-use and calls it. In a clean clone with an empty HOME it passed in 17
-minutes 24 seconds on this machine, with other runs beside it (runs/041).
+use and calls it. In a clean clone of commit d2f5657 with an empty HOME it
+passed in 16 minutes 57 seconds on this machine, beside a whole sign-off
+run of the top.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
