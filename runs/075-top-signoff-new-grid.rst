@@ -26,11 +26,15 @@ afterwards with ``--only structure,crossings,electrical,slack``.
 2. Result
 =========
 
-The whole run failed the checks below. The others that had reported by the
-time of this record passed: lock, size, design, placement, LVS, grid, rtl,
-equivalence, macros, parasitics, slack (42 of 42), corners, power, bench
-(18 of 18), coverage, constrained, clocks, exceptions, sdc, routing and
-gatesim (24 of 24).
+The whole run took 132 minutes and ended as below. It failed the four
+checks listed after it. The other 26 passed: among them DRC, LVS, slack
+(42 of 42), equivalence, gatesim (24 of 24), bench (18 of 18), coverage,
+mutants, the six project faults and the levels check against the
+partition's run 028. Its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dce_top (not signed off): 26 passed; failed: structure, crossings, ir, electrical; not applicable: frozen, antenna, rebuilt, record
 
 .. code-block:: text
 
@@ -96,5 +100,5 @@ the repair there.
 5. Not checked
 ==============
 
-DRC, the mutants, the faults and the levels checks had not reported when
-this record was written.
+The present layout, with 0.216 um M5 straps, has had only the runs of the ir
+check (run 072) and of the four checks above, not a whole run.

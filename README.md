@@ -36,8 +36,8 @@ and it has 34,660 cells of its own instead of 50,066 (run 073). It routes
 with setup +13.3 ps at SS, hold +17.7 ps at FF and no router marker. The
 whole sign-off run of the layout of commit 874a8f6, with M5 straps of 0.12
 um, failed structure, crossings, electrical and IR drop (VDD 2.11%), and
-passed slack, LVS, equivalence, gatesim, bench and coverage among
-others (run 075). The present layout fails the same structure, crossings and
+passed the other 26 checks, DRC, LVS, slack, equivalence, gatesim, bench,
+mutants and the six project faults among them (run 075). The present layout fails the same structure, crossings and
 electrical items in a run of those checks and passes slack. The project's
 own scripts on it (run 074) pass except two: the routed clk_core trunk misses
 the specification's split (gates 271.6 ps against 260, ports 301.6 ps
@@ -56,7 +56,7 @@ The targets and the measured results are listed below.
 | Project faults of the design review | 6 of 6 caught by the top bench (R2/R15, R3, R6, R17, R19) | met | runs/041, run 075 |
 | Window protocol, Murphi models | both pass; every rule switched off gives a counterexample | met | `make model` |
 | Whole sign-off, partition, both modes | SIGNOFF PASS: setup +29.4 ps at SS, hold +9.4 ps at FF | met | runs/028 |
-| Whole sign-off, top, both modes | layout of 874a8f6: FAIL in structure (one undriven pin), crossings (a lockup latch after a synchroniser), electrical (slew) and IR; slack, LVS, equivalence, gatesim and bench pass | open | runs/075 |
+| Whole sign-off, top, both modes | layout of 874a8f6: SIGNOFF FAIL, 26 checks pass (DRC, LVS, slack, equivalence, gatesim, bench, mutants, faults); structure (one undriven pin), crossings (a lockup latch after a synchroniser), electrical (slew) and IR fail | open | runs/075 |
 | Static IR drop 3% per rail (1% partition, 2% top) | partition 0.34% / 0.35%; top 1.935% / 1.689% (VDD / VSS), fed at the bump array | met | runs/028, runs/072 |
 | Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +15.7 ps; hold +9.7 ps in func mode, -5.6 ps in shift mode at FF | not met in shift mode | runs/074 |
 | Insertion at most 600 ps, clk_core and clk_pcie | 535.1 ps and 489.4 ps at SS | met | runs/074 |
