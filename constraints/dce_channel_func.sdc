@@ -16,6 +16,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 60 [get_clocks clk_pcie]
 set_clock_uncertainty -hold  10 [get_clocks {clk_core clk_pcie}]
 
+# Clock-path slew
+set_max_transition 100 -clock_path [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------

@@ -14,6 +14,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 
+# Clock-path slew, as in functional mode, since scan_clk runs through the
+# functional trees
+set_max_transition 100 -clock_path [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------

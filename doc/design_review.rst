@@ -10,9 +10,10 @@ IZOLA-DCE read engine: design review
 1. Findings
 ===========
 
-The plan was reviewed before design work by engineers who had no part in it,
-from the requirements and the plan alone. Each finding below was shown with a
-failing case. A second round of cases on the plan followed (R15 to R19). The
+The plan was reviewed before design work in separate review passes, each
+given only the requirements and the plan, with no part in writing them. Each
+pass worked failing cases through the plan, and each finding below was shown
+with such a case. A second round of cases on the plan followed (R15 to R19). The
 table gives each finding's case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), unit benches by their file under tb/unit, and layout runs by

@@ -47,8 +47,9 @@ check_placement -verbose
 # Repair during global placement can buffer the scan inputs that the stitch
 # then takes away, which leaves chains of inverters or buffers with no load,
 # and some with no driver either. They go once the cells are legal, so that
-# the others keep their places.
-set removed $place_remove_unloaded
+# the others keep their places (170 at the top in run 075, 13 in the
+# partition in run 028).
+set removed 1
 while {$removed} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {

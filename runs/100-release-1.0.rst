@@ -14,11 +14,12 @@ The release run was made in a clean clone of commit 4acfd70, with build/ a
 new, empty folder, in the steps of ``make signoff``: the layouts and views
 of both levels, the sign-off command with ``--release`` at the partition and
 then at the top, and the project's own scripts. A release compares every
-figure with runs/signoff.csv, so it records none.
+figure with runs/signoff.csv, so it records none. The commands count from
+the project's checkout.
 
 .. code-block:: text
 
-   git clone /work/main clean && cd clean && ln -s /var/cache/.../build build
+   git clone . ../clean && cd ../clean && mkdir build
    make gds-channel views-channel gds-top views-top bumps-top
    signoff run signoff/dce_channel.toml --release -j 8 --out build/signoff/dce_channel
    signoff run signoff/dce_top.toml --release -j 8 --out build/signoff/dce_top

@@ -70,12 +70,6 @@ set top_routing_layer M6
 set place_density     0.60
 set crosstalk_repair  1
 
-# The partition's layout is signed off (run 028) with 13 buffers and
-# inverters that placement repair left on scan inputs that the stitch took
-# away; they have drivers and drive nothing. They stay until its next
-# layout change, so that its layout keeps that run.
-set place_remove_unloaded 0
-
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------

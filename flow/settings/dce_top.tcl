@@ -117,11 +117,6 @@ set top_route_adjustment  0.05
 # 067 and 073).
 set crosstalk_repair  0
 
-# Buffers and inverters that placement repair left on scan inputs, which the
-# stitch then took away, are removed once the cells are legal (170 cells,
-# one chain of them without a driver; run 075).
-set place_remove_unloaded 1
-
 # Single-track overflows at a few dozen gcell edges, such as over the reorder
 # macros where M6 is the only layer across, are left to the detailed router,
 # which then has to finish without markers. More stops the flow at global
