@@ -13,7 +13,9 @@ IZOLA-DCE read engine: design review
 The plan was reviewed before design work in separate review passes, each
 given only the requirements and the plan, with no part in writing them. Each
 pass worked failing cases through the plan, and each finding below was shown
-with such a case. A second round of cases on the plan followed (R15 to R19). The
+with such a case. A second round of cases on the plan followed (R15 to R19),
+and a third, on the leaf gates of the top for release 1.1, was given the
+requirements and the specification's section on those gates (R20 to R29). The
 table gives each finding's case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), unit benches by their file under tb/unit, and layout runs by
@@ -200,3 +202,82 @@ their record under runs/.
        its remaining beats are taken and dropped, and its response is SLVERR.
      - test=reset_core (burst open across the reset); project fault
        open_burst_lands, caught by test=reset_core (runs/041)
+   * - R20
+     - After a reset is released, a gated register whose first value differs
+       from its reset value (a ready output held low in reset) finds its gate
+       closed, and every other term waits on it: ingress would deadlock.
+     - high
+     - No change to the plan: an enable covers every load condition of its
+       group, a next-value term included, so such a register opens its own
+       gate. The proof from reset shows that no register of the gated units
+       differs from release 1.0 in any cycle.
+     - make equiv-units (all four units, every input free after the reset
+       ticks; a mutant without one load term and one without a reset term
+       both fail); test=reset_core, test=reset_pcie, test=reset_fab,
+       test=reset_all (runs/110)
+   * - R21
+     - A reset's asynchronous assertion reaches a closed gate's latch at its
+       clock edge and can pass a runt pulse to registers that must hold
+       through that reset (the AXI link state at a core reset).
+     - low
+     - Not changed: while the gate is closed every register behind it has its
+       data equal to its output (the proof), so a runt edge loads the value
+       that it holds. Reset assertion is asynchronous by design, as at every
+       synchronously reset flop of the engine.
+     - make equiv-units; listed as a residual weakness in the README
+   * - R22
+     - The register that samples the partitions' ch_in_taken is not named; if
+       it were gated without a term for it, a late acknowledge would be lost
+       and a channel's buffer room would leak.
+     - medium
+     - The dispatch group's enable holds every load condition of its
+       registers, ch_in_taken's among them (the proof fails otherwise).
+     - make equiv-units (dispatch, ch_in_taken a free input); test=workload
+   * - R23
+     - The plan gave no power figure, and the pointer synchronisers, the
+       trunk and the tree above the gates stay on in idle, so the top's own
+       15% is borderline.
+     - medium
+     - The top's own ratio is judged by the idle-power script with a limit of
+       15%, and its figures are given by item in the run records.
+     - make power; runs/111 to runs/113
+   * - R24
+     - An enable term that is high in idle (a ready that waits for valid, a
+       round-robin pointer) would keep its gate open for good.
+     - low
+     - Each gate's closed share of the idle run is measured and listed in the
+       gate table.
+     - runs/110 (every leaf gate closed through the whole idle window)
+   * - R25
+     - A Gray register loaded one edge after its binary would miss its last
+       step once the gate closes.
+     - low
+     - Each Gray register loads in the same edge as its binary, and its group
+       holds both.
+     - make equiv-units; test=window
+   * - R26
+     - Next-value terms of the message gate copy whole next-state logic into
+       an enable that is captured earlier than a flop.
+     - low
+     - Timed at SS with OCV against the built tree, with no exception.
+     - sign-off slack and gating checks of the top; runs/111
+   * - R27
+     - eg_valid is now captured at the egress gates ahead of their subtrees,
+       and its output budget was drawn for capture at a flop.
+     - note
+     - The top's flat timing checks the path through the partition's port.
+     - sign-off slack of the top; make flat-timing
+   * - R28
+     - The proof's model of the gates and its free inputs were not stated.
+     - low
+     - The gates stand for the enables of their flops, scan_en is held low,
+       every reset is held for the first four ticks, and every input is free
+       after them.
+     - make equiv-units
+   * - R29
+     - The gate enable, reset edge and test pin statements of the
+       specification's clocking sections counted only the regional gates.
+     - note
+     - The sections on gate enables, reset lengths and gate timing now name
+       the leaf gates.
+     - none (text)

@@ -440,9 +440,11 @@ flop.
 
 A regional gate's enable would be launched by a leaf flop (up to about 600 ps
 after the pin) and captured at a gate about 250 ps down the trunk, so it loses
-up to 350 ps. Each enable therefore comes straight from a dedicated register
-placed beside its gate, with no logic after it, which leaves about 500 ps for
-the wire. No gate enable has a multicycle exception.
+up to 350 ps. Each regional gate's enable therefore comes straight from a
+dedicated register placed beside its gate, with no logic after it, which
+leaves about 500 ps for the wire. The leaf gates of section 3.8 stand at the
+leaves of their trees, so their enables are formed by logic within the cycle.
+No gate enable has a multicycle exception.
 
 A channel's clk_core gate is open while dispatch has a line for it, while a
 register handshake for the channel is in flight, while any of the three resets
@@ -482,10 +484,11 @@ rst_fab_hs_n     clk_fab   any of the three           handshake fab ends
 
 Let t0 be the time at which a reset pin falls and L the time for which it
 stays low. Every synchronised reset falls at t0, because the synchronisers
-clear asynchronously. A flop on an ungated root is reset by the second edge of
-its clock after t0, and a flop behind a regional gate by the third, because
-the gate's enable register is first set by the reset and the gate then passes
-an edge. After the pin rises, a domain first sees the reset released at the
+clear asynchronously. A flop on an ungated root, or behind a leaf gate of
+section 3.8, is reset by the second edge of its clock after t0, since a reset
+opens a leaf gate directly. A flop behind a regional gate is reset by the
+third, because the gate's enable register is first set by the reset and the
+gate then passes an edge. After the pin rises, a domain first sees the reset released at the
 third edge of its clock, no earlier than t0 + L + 2 periods. The cases that
 bind are listed below.
 
@@ -507,8 +510,8 @@ meets a setup edge.
 3.6 Gate timing
 ---------------
 
-Every gate has its own enable register, clocked by the ungated root of its
-clock, with no logic between the register and the gate. A gate passes edge
+Every regional gate has its own enable register, clocked by the ungated root
+of its clock, with no logic between the register and the gate. A gate passes edge
 k + 1 exactly when its enable register holds 1 after edge k. The gate-on
 signal that dispatch reads is the enable delayed by one cycle, so a 1 means
 that the gate passed this cycle's edge. If dispatch raises its request at edge
@@ -529,7 +532,8 @@ channel clk_pcie   dispatch request synchronised into clk_pcie; the FIFO read
 reorder read side  dispatch request; any reset and 8 cycles after it
 ================== ==============================================================
 
-scan_en drives the test pin of all nine gates.
+scan_en drives the test pin of all nine regional gates, and of the 17 leaf
+gates of section 3.8.
 
 3.7 Register access timing
 --------------------------
@@ -549,6 +553,319 @@ read                                        edge that sees the acknowledge
                                             return (4 to 7 wait states)
 STREAM_CTRL write                           one cycle more than a read
 =========================================== =====================================
+
+3.8 Leaf gates of the top
+-------------------------
+
+Every clock of the top's own logic leaves the clock control unit through a
+scan clock multiplexer, and synthesis infers no clock gate behind a logic
+cell. The top's registers are therefore grouped by a common load condition,
+and each group takes its clock through a gate of its own (dce_icg), placed in
+its unit on the unit's clock input, below the multiplexer. Register names are
+those of the RTL, and a name ending in an asterisk stands for every register of
+that prefix.
+
+The leaf gates are listed below with the share of clock edges that each one
+drops in the idle window of the testbench's idle run and, for information, in
+the steady window of its workload run (run 110).
+
+================ ======== ========================================= ======= ====== ========
+Gate             Clock    Registers                                 Bits    Closed Closed
+                                                                            idle   workload
+================ ======== ========================================= ======= ====== ========
+ingress
+u_line_gate      clk_pcie rob_group, rob_addr, rob_data             520     100%   58.0%
+u_landed_gate    clk_pcie landed                                    256     100%   38.2%
+u_frontier_gate  clk_pcie frontier_bin, frontier_gray               160     100%   58.0%
+u_freed_gate     clk_pcie freed_bin, freed_gray                     160     100%   64.7%
+u_burst_gate     clk_pcie queue_*, resp_*, bursts_open, rob_write   91      100%   21.1%
+dispatch
+u_pointer_gate   clk_core frontier_bin, freed_bin                   160     100%   68.7%
+g_data[n]        clk_core g_data[n].quarter, which drives the port  4 x 128 100%   77.6 to
+.u_data_gate              ch_in_data[n]                                            78.8%
+u_release_gate   clk_core ready, read_valid, read_count,            388     100%   0%
+                          read_local, read_group, read_line_addr,
+                          sent, release_bin, release_gray,
+                          rob_read, rob_read_addr, data_valid,
+                          data_local, data_group, ch_in_valid,
+                          ch_in_stream, ch_in_quarter
+u_message_gate   clk_core credit_sent, credit_pending,              118     100%   29.8%
+                          taken_valid, taken_stream, taken_value,
+                          stage_valid, stage_stream, credit_valid,
+                          credit_stream, credit_after
+egress
+u_head_gate      clk_pcie head                                      671     100%   0%
+u_spare_gate     clk_pcie spare                                     671     100%   100%
+u_link_gate      clk_pcie head_valid, spare_valid, aw_pending,      18      100%   0%
+                          w_pending, outstanding, m_axi_bready,
+                          eg_ready, last_index, bresp_error
+register block
+u_access_gate    clk_fab  state, ahb_hreadyout, ahb_hresp,          79      100%   100%
+                          ahb_hrdata, channel, hs_write,
+                          hs_stream, hs_index, hs_wdata, hs_req
+u_resume_gate    clk_fab  resume_line                               80      100%   100%
+================ ======== ========================================= ======= ====== ========
+
+The 17 leaf gates hold 3,884 of the top's 4,475 register bits. The other 591
+bits see every edge of their root, as listed below. The synchronisers are 522
+of them, and the rest are free-running counters, the registers that decide
+the gate enables, and the clock control unit, which the leaf gates leave as it
+is.
+
+=============================================== ===== =========================
+Registers on an ungated root                    Bits  Reason
+=============================================== ===== =========================
+pointer synchronisers of dispatch and ingress   480   synchroniser stages
+synchronisers of the clock control unit and     42    synchroniser stages
+the register block (resets, requests,
+acknowledges, BRESP_ERR)
+cycle, read_phase, data_quarter (dispatch)      14    change in every cycle
+data_rst_n (dispatch)                           1     opens the data gates in
+                                                      reset
+channel_hold, ch_gate_req, rob_hold,            20    decide the regional gate
+rob_gate_req (dispatch)                               enables
+other registers of the clock control unit       34    regional gate enables,
+                                                      hold and drain counts
+=============================================== ===== =========================
+
+3.8.1 Open rules
+~~~~~~~~~~~~~~~~
+
+A leaf gate is open in a cycle when any condition holds under which a
+register behind it can take a new value at the next edge, including each
+synchronous reset of its registers, and while scan_en is high (the gate's test
+enable). Each enable is formed by combinational logic from registers and
+ports of its own unit, as listed below. A term that names a register's next
+value compares it with the register, so the gate also opens for a register
+that loads in every cycle of the original RTL.
+
+================ =============== ==============================================
+Gate             Enable          Open while any of
+================ =============== ==============================================
+u_line_gate      line_load       a beat is taken (w_take); rst_n
+u_landed_gate    landed_load     rob_write; a stream frees a slot (free_go);
+                                 rst_n
+u_frontier_gate  frontier_load   a stream's frontier steps (frontier_go); rst_n
+u_freed_gate     freed_load      free_go of any stream; rst_n
+u_burst_gate     burst_load      an address is taken (aw_take); w_take; a
+                                 response is taken (s_axi_bvalid and
+                                 s_axi_bready); rob_write; rst_n; rst_link_n
+u_pointer_gate   pointer_load    a synchronised frontier or freed pointer
+                                 differs from the Gray code of its binary
+                                 register; rst_n
+u_data_gate      data_load[n]    data_valid[n]; data_rst_n
+u_release_gate   release_load    ready of any stream; a stream whose
+                                 frontier_bin differs from its release_bin;
+                                 any read_valid, rob_read, data_valid or
+                                 ch_in_valid; data_local or data_group differs
+                                 from read_local or read_group; rst_n
+u_message_gate   message_load    taken_valid, stage_valid, credit_valid or any
+                                 credit_pending; a stream whose freed_bin
+                                 differs from its credit_sent; stage_stream,
+                                 credit_stream, taken_stream or taken_value
+                                 differs from its next value; rst_n
+u_head_gate      head_load       the head is free and a line is present
+                                 (head_free and next_present); rst_link_n
+u_spare_gate     spare_load      a line is pushed while the spare holds one or
+                                 the head is not free; rst_link_n
+u_link_gate      link_load       head_valid, spare_valid, aw_pending,
+                                 w_pending; any eg_ready or eg_valid;
+                                 m_axi_bvalid; m_axi_bready low; rst_n;
+                                 rst_link_n
+u_access_gate    access_load     an AHB transfer is taken (take); state is not
+                                 IDLE; ahb_hresp; rst_n; rst_hs_n
+u_resume_gate    resume_load     WAIT sees the acknowledge of a STREAM_CTRL
+                                 write; rst_n
+================ =============== ==============================================
+
+No write can be lost, for three reasons. First, each enable is a superset of
+every load condition of its group, and a register keeps its own load
+condition behind the gate where the enable is wider than it, so a register
+that would change at an edge always sees that edge. Second, each reset that
+clears a register of a group opens the group's gate for as long as it is
+asserted. Third, scan_en opens every gate. A register behind a leaf gate
+therefore takes exactly the values that it takes on the ungated root, and a
+gate drops only edges at which no register of its group would change. Each
+changed unit is proved equal to its RTL before the leaf gates with scan_en
+held low (``make equiv-units``).
+
+A gate's enable can depend on registers of its own group. Such a register
+that stands still while its gate is closed stands still on the ungated root
+too, so the gate reopens only through a term that comes from outside the
+group: a synchroniser, a port, another gate's group or a partition output.
+
+3.8.2 Resets, shift and the mode change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset term enters each enable after the last register, so a gate opens as
+soon as its reset falls, and its latch passes the enable while the clock is
+low. A register behind a leaf gate is therefore reset by the second edge of
+its clock after t0 at the latest, as on the ungated root, and the data
+registers of dispatch one edge later, as before, because their reset comes
+from data_rst_n. The minimum reset lengths of section 3.5 are unchanged. When
+a reset is released the reset term falls with it, every register of the group
+holds its reset value, and the gate closes until a load condition arises. The
+gates held open by each reset are listed below.
+
+=================== ==============================================================
+Reset pin           Leaf gates held open while it is low
+=================== ==============================================================
+core_rst_n          every dispatch gate (rst_core_n, then data_rst_n); ingress
+                    u_line_gate, u_landed_gate, u_frontier_gate, u_freed_gate,
+                    u_burst_gate (rst_pcie_n); egress u_link_gate (rst_pcie_n);
+                    u_access_gate (rst_fab_hs_n)
+pcie_rst_n          as core_rst_n, and also u_head_gate and u_spare_gate
+                    (rst_pcie_link_n)
+fab_rst_n           u_access_gate and u_resume_gate (rst_fab_n, rst_fab_hs_n)
+all three           every leaf gate
+=================== ==============================================================
+
+A gate that no reset opens keeps following its load condition, so egress's
+head and spare stay as they are through a core reset, and the register
+block's resume lines through a core or pcie reset, as before.
+
+In shift, scan_en holds every leaf gate open, so every flop of the top shifts
+at each scan_clk edge through its gate, as through the regional gates. The
+mode change needs nothing of the leaf gates. A leaf gate passes exactly what
+its multiplexer passes while its enable or scan_en is high and blocks it
+otherwise, and its latch takes a new enable only while the clock is low, so it
+cannot cut a pulse short. In capture (scan_mode high, scan_en low) each leaf
+gate follows its enable from the shifted state, and capture is not timed.
+
+3.8.3 Crossings
+~~~~~~~~~~~~~~~
+
+The gates change no crossing. A gated register still changes only at an edge
+of its root, straight from a flop, so it launches no glitch. The registers
+that launch or capture a crossing are listed below.
+
+================================ ============================ ==================
+Register                         Crossing                     Why it holds
+================================ ============================ ==================
+u_ingress.frontier_gray,         Gray pointer into clk_core,  one Gray step a
+u_ingress.freed_gray             captured by ungated          cycle at most, as
+                                 synchronisers of dispatch    before
+u_dispatch.release_gray          Gray pointer into clk_pcie,  as above
+                                 captured by ungated
+                                 synchronisers of ingress
+u_egress.bresp_error             sticky bit into clk_fab      changes once, from
+                                                              a flop
+u_regs.hs_req                    request toggle into the      toggles once per
+                                 clock control and the        request, from a
+                                 partitions                   flop
+u_regs.hs_write, hs_stream,      held fields into the         loaded one cycle
+hs_index, hs_wdata               partitions                   before the toggle
+                                                              and held, as before
+u_regs.ahb_hrdata                captures hs_rdata            loaded only in WAIT
+                                                              once the ack is
+                                                              seen, which opens
+                                                              the gate
+u_egress.head, u_egress.spare    capture the FIFO entries     loaded at the same
+                                                              edges as before
+================================ ============================ ==================
+
+The synchronisers themselves and u_dispatch.ch_gate_req stay on the ungated
+roots.
+
+3.8.4 Enable timing
+~~~~~~~~~~~~~~~~~~~
+
+A leaf gate is placed at the head of its subtree, so its clock pin sees the
+edge about 50 to 80 ps before the flops that it drives. An enable is launched
+by a flop at a leaf of its clock's tree, or at a port, and is captured by the
+gate's latch at the gate's clock pin, so it has one cycle less the subtree
+delay, the clock's setup uncertainty and the late and early derates on the
+unshared branches. No enable has a multicycle exception. Every enable also
+takes its unit's synchronised resets from the clock control unit. The enables
+are timed at the SS corner with OCV against the tree as listed below, with the
+slack of each at synthesis, where the clocks are still ideal (run 110).
+
+================= ========= ======================================== ====== =========
+Enable            Clock     Launched by                              Period Slack at
+                                                                            synthesis
+================= ========= ======================================== ====== =========
+pointer_load      clk_core  synchroniser second stages,              1.0 ns 326 ps
+                            frontier_bin, freed_bin, rst_core_n
+data_load[n]      clk_core  data_valid, data_rst_n                   1.0 ns 537 ps
+release_load      clk_core  registers of the release group,          1.0 ns 263 ps
+                            frontier_bin, rst_core_n
+message_load      clk_core  registers of the message group,          1.0 ns 337 ps
+                            freed_bin
+line_load         clk_pcie  s_axi_wvalid (900 ps input delay),       2.0 ns 893 ps
+                            queue registers
+burst_load        clk_pcie  s_axi_wvalid, s_axi_awvalid,             2.0 ns 843 ps
+                            s_axi_bready, queue and response
+                            registers, rob_write
+landed_load       clk_pcie  release synchronisers, freed_bin,        2.0 ns 979 ps
+                            rob_write
+frontier_load     clk_pcie  landed, frontier_bin, freed_bin          2.0 ns 614 ps
+freed_load        clk_pcie  release synchronisers, freed_bin         2.0 ns 1016 ps
+head_load         clk_pcie  m_axi_awready, m_axi_wready (1,000 ps    2.0 ns 712 ps
+                            input delay), egress registers, eg_valid
+spare_load        clk_pcie  as head_load                             2.0 ns 677 ps
+link_load         clk_pcie  m_axi_bvalid (1,000 ps input delay),     2.0 ns 777 ps
+                            egress registers, eg_valid
+access_load       clk_fab   ahb_hsel, ahb_hready, ahb_htrans         4.0 ns 1523 ps
+                            (2,200 ps input delay), state, ahb_hresp
+resume_load       clk_fab   state, hs_write, channel, hs_req, the    4.0 ns 3168 ps
+                            acknowledge synchronisers
+================= ========= ======================================== ====== =========
+
+The least slack, 263 ps on release_load, runs through the fan-out of the core
+reset, which the layout buffers. After the 80 ps lead of the gate's clock pin
+it leaves about 180 ps for the derates and the layout's wires.
+
+Enables that read the partitions take only eg_valid, on clk_pcie. Its launch
+flop sits behind a regional gate and the partition's own tree, within the
+100 ps skew target of the top's leaves, which the 2 ns period covers. The
+clk_core enables read no partition output, so ch_in_taken and ch_idle reach
+only registers, as before.
+
+3.9 Clock slew
+--------------
+
+The slew (10% to 90%) at every pin of every clock path is at most 100 ps, in
+both modes and at every corner. The limit is 10% of the 1.0 ns clk_core period
+and applies to clk_pcie, clk_fab and scan_clk as well, because the same
+buffers, gates and multiplexers carry every clock, and scan_clk runs through
+the functional trees in shift mode. Each mode's constraints at both levels
+state it as a clock-path transition limit.
+
+The limit keeps every flop's clock pin inside the range over which the kit's
+Liberty is characterised and well away from the pulse widths that 1.0 GHz
+allows. The kit's Liberty tables its sequential cells over clock slews from
+5 ps to 320 ps, so 100 ps lies between the 80 ps and 160 ps points, and no arc
+is extrapolated. Up to 40 ps the minimum pulse width of a flop's clock pin is
+set by the cell itself, and above that it follows the slew. At 100 ps it
+comes to about 101 ps, a fifth of the 500 ps high phase of clk_core, so a
+duty cycle distortion of even 100 ps still leaves both phases wide enough.
+Clock-to-output delay and the hold requirement also grow with the clock slew,
+as shown below for the partition's most common flop (SDFHx1 RVT, SS corner,
+1.44 fF load, 20 ps data slew, values interpolated between the Liberty's
+points).
+
+=========== ============== ================ ================
+Clock slew  Minimum pulse  Clock to output  Hold requirement
+=========== ============== ================ ================
+20 ps       56 ps          86 ps            3 ps
+45 ps       61 ps          94 ps            10 ps
+80 ps       81 ps          103 ps           20 ps
+100 ps      101 ps         107 ps           23 ps
+=========== ============== ================ ================
+
+Between 45 ps and 100 ps the clock-to-output delay and the hold requirement
+each grow by 13 ps. Timing analysis counts both on every path, so the limit
+does not stand in for it. The limit bounds how far two flops of one tree can
+differ in these figures.
+
+The clock trees are built to 45 ps at the SS corner, less than half of the
+limit. The tree builder sees only estimated wires, and the routed wires raise
+the slew, most of all on the long nets to the macros' clock pins. On the
+partition the worst pin reads 73.3 ps at SS on extracted wires (a history
+macro's clock buffer), against 37.9 ps at FF (run 102). The build
+target at SS covers the fast corner as well, since every slew there is lower,
+and it also keeps the flops' clock pins within 60 ps at the typical corner,
+which sign-off requires of ASAP7 register clock pins.
 
 4. Floorplan
 ============
