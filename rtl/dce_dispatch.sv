@@ -8,6 +8,7 @@ module dce_dispatch
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Window pointers, Gray coded
   input  logic [NUM_STREAMS-1:0][PTR_BITS-1:0] frontier_gray,
@@ -84,7 +85,29 @@ module dce_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The binary pointers change only when a synchronised code differs from
+  // the Gray code of the value held, so the gate compares the two.
+  logic [NUM_STREAMS-1:0] pointer_moved;
+  logic                   pointer_load;
+  logic                   pointer_clk;
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      pointer_moved[s] = (frontier_sync[s] != to_gray(frontier_bin[s]))
+                       | (freed_sync[s] != to_gray(freed_bin[s]));
+    end
+  end
+
+  assign pointer_load = (|pointer_moved) | ~rst_n;
+
+  dce_icg u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       frontier_bin <= '0;
       freed_bin    <= '0;
@@ -104,20 +127,23 @@ module dce_dispatch
   // channel is empty, which the channel's count of taken lines tells.
   logic [NUM_STREAMS-1:0][1:0] sent;
   logic [NUM_STREAMS-1:0][1:0] taken;
+  logic [NUM_STREAMS-1:0]      waiting;
   logic [NUM_STREAMS-1:0]      ready;
+  logic                        release_clk;
 
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      taken[s] = ch_in_taken[s/2][2*(s%2) +: 2];
+      taken[s]   = ch_in_taken[s/2][2*(s%2) +: 2];
+      waiting[s] = (frontier_bin[s] != release_bin[s]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge release_clk) begin
     if (!rst_n) begin
       ready <= '0;
     end else begin
       for (int s = 0; s < NUM_STREAMS; s++) begin
-        ready[s] <= (frontier_bin[s] != release_bin[s]) & (sent[s] == taken[s]);
+        ready[s] <= waiting[s] & (sent[s] == taken[s]);
       end
     end
   end
@@ -177,7 +203,14 @@ module dce_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle          <= '0;
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 1'b1;
+    end
+  end
+
+  always_ff @(posedge release_clk) begin
+    if (!rst_n) begin
       read_valid     <= '0;
       read_count     <= '0;
       read_local     <= '0;
@@ -187,7 +220,6 @@ module dce_dispatch
       release_bin    <= '0;
       release_gray   <= '0;
     end else begin
-      cycle <= cycle + 1'b1;
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         read_valid[n]     <= next_valid[n];
         read_group[n]     <= next_group[n];
@@ -244,11 +276,17 @@ module dce_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_phase    <= 4'b0010;
+      read_phase <= 4'b0010;
+    end else begin
+      read_phase <= {read_phase[2:0], read_phase[3]};
+    end
+  end
+
+  always_ff @(posedge release_clk) begin
+    if (!rst_n) begin
       rob_read      <= '0;
       rob_read_addr <= '0;
     end else begin
-      read_phase <= {read_phase[2:0], read_phase[3]};
       for (int i = 0; i < 16; i++) begin
         rob_read[i] <= pair_valid[(i % 8) / 2] & (pair_group[(i % 8) / 2] == 1'(i / 8));
         if (pair_busy[(i % 8) / 2]) begin
@@ -270,10 +308,19 @@ module dce_dispatch
   // Macro outputs are valid one cycle after the read and are registered once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      data_quarter <= '0;
+    end else begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        data_quarter[n] <= cycle + 2'(n);
+      end
+    end
+  end
+
+  always_ff @(posedge release_clk) begin
+    if (!rst_n) begin
       data_valid    <= '0;
       data_local    <= '0;
       data_group    <= '0;
-      data_quarter  <= '0;
       ch_in_valid   <= '0;
       ch_in_stream  <= '0;
       ch_in_quarter <= '0;
@@ -282,7 +329,6 @@ module dce_dispatch
         data_valid[n]   <= read_valid[n];
         data_local[n]   <= read_local[n];
         data_group[n]   <= read_group[n];
-        data_quarter[n] <= cycle + 2'(n);
         ch_in_valid[n]  <= data_valid[n];
         if (data_valid[n]) begin
           ch_in_stream[n]  <= data_local[n];
@@ -305,18 +351,59 @@ module dce_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!data_rst_n) begin
-      ch_in_data <= '0;
-    end else begin
-      for (int n = 0; n < NUM_CHANNELS; n++) begin
-        if (data_valid[n]) begin
-          ch_in_data[n] <= {rob_read_data[{data_group[n], data_quarter[n], 1'b1}],
-                            rob_read_data[{data_group[n], data_quarter[n], 1'b0}]};
-        end
+  // Each channel's quarter register has a gate of its own
+  logic [NUM_CHANNELS-1:0] data_load;
+
+  assign data_load = data_valid | {NUM_CHANNELS{~data_rst_n}};
+
+  for (genvar n = 0; n < NUM_CHANNELS; n++) begin : g_data
+    logic                    data_clk;
+    logic [QUARTER_BITS-1:0] quarter;
+
+    dce_icg u_data_gate (
+      .clk         (clk),
+      .enable      (data_load[n]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (!data_rst_n) begin
+        quarter <= '0;
+      end else begin
+        quarter <= {rob_read_data[{data_group[n], data_quarter[n], 1'b1}],
+                    rob_read_data[{data_group[n], data_quarter[n], 1'b0}]};
       end
     end
+
+    assign ch_in_data[n] = quarter;
   end
+
+  // ===========================================================================
+  // Release gate
+  // ===========================================================================
+
+  // The gate opens for every register of the release path that can change:
+  // a stream with lines left to release, a line in flight, and the data
+  // tags that follow the read tags one cycle late.
+  logic release_load;
+
+  assign release_load = (|ready)
+                      | (|waiting)
+                      | (|read_valid)
+                      | (|rob_read)
+                      | (|data_valid)
+                      | (|ch_in_valid)
+                      | (data_local != read_local)
+                      | (data_group != read_group)
+                      | ~rst_n;
+
+  dce_icg u_release_gate (
+    .clk         (clk),
+    .enable      (release_load),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
 
   // ===========================================================================
   // Regional gate requests
@@ -427,9 +514,40 @@ module dce_dispatch
     end
   end
 
+  // Message gate. The staging, output and taken registers load their next
+  // value in every cycle, so the gate also opens while one of them differs
+  // from it.
+  logic [NUM_STREAMS-1:0] credit_unsent;
+  logic                   message_load;
+  logic                   message_clk;
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      credit_unsent[s] = (freed_bin[s] != credit_sent[s]);
+    end
+  end
+
+  assign message_load = taken_valid
+                      | stage_valid
+                      | credit_valid
+                      | (|credit_pending)
+                      | (|credit_unsent)
+                      | (stage_stream != credit_pick)
+                      | (credit_stream != stage_stream)
+                      | (taken_stream != credit_stream)
+                      | (taken_value != credit_value)
+                      | ~rst_n;
+
+  dce_icg u_message_gate (
+    .clk         (clk),
+    .enable      (message_load),
+    .test_enable (scan_en),
+    .gated_clk   (message_clk)
+  );
+
   // Taken messages reach the sent pointers a cycle later, and the pending
   // flags read the recorded value meanwhile.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     if (!rst_n) begin
       credit_sent    <= '0;
       credit_pending <= '0;
@@ -448,7 +566,7 @@ module dce_dispatch
   end
 
   // Staging and output registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     if (!rst_n) begin
       stage_valid   <= 1'b0;
       stage_stream  <= '0;

@@ -9,6 +9,7 @@ module dce_egress
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    rst_link_n,
+  input  logic                    scan_en,
 
   // Channel lines
   input  logic [NUM_CHANNELS-1:0]                 eg_valid,
@@ -76,11 +77,41 @@ module dce_egress
   assign push = |(eg_ready & eg_valid);
 
   // ---------------------------------------------------------------------------
+  // Link gate
+  // ---------------------------------------------------------------------------
+
+  // Every register of the write link but the lines themselves: the skid
+  // valids, the pending flags, the outstanding count, bready, the grant and
+  // the sticky error. It is closed while no line or response is in sight.
+  logic aw_pending;
+  logic w_pending;
+  logic head_valid;
+  logic spare_valid;
+  logic link_load;
+  logic link_clk;
+
+  assign link_load = head_valid
+                   | spare_valid
+                   | aw_pending
+                   | w_pending
+                   | (|eg_ready)
+                   | (|eg_valid)
+                   | m_axi_bvalid
+                   | ~m_axi_bready
+                   | ~rst_n
+                   | ~rst_link_n;
+
+  dce_icg u_link_gate (
+    .clk         (clk),
+    .enable      (link_load),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Outstanding writes
   // ---------------------------------------------------------------------------
 
-  logic       aw_pending;
-  logic       w_pending;
   logic       aw_done;
   logic       b_done;
   logic [5:0] outstanding;
@@ -93,7 +124,7 @@ module dce_egress
   assign outstanding_next = outstanding + {5'd0, aw_done} - {5'd0, b_done};
   assign credit           = (outstanding_next < 6'(MAX_OUTSTANDING));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_clk) begin
     if (!rst_link_n) begin
       outstanding  <= 6'd0;
       m_axi_bready <= 1'b0;
@@ -108,9 +139,7 @@ module dce_egress
   // ---------------------------------------------------------------------------
 
   line_t head;
-  logic  head_valid;
   line_t spare;
-  logic  spare_valid;
   logic  complete;
   logic  head_free;
   logic  next_present;
@@ -130,33 +159,63 @@ module dce_egress
     end
   end
 
-  // Line registers
-  always_ff @(posedge clk) begin
+  // Line valids
+  always_ff @(posedge link_clk) begin
     if (!rst_link_n) begin
-      head        <= '0;
       head_valid  <= 1'b0;
-      spare       <= '0;
       spare_valid <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= next_present;
-        if (spare_valid) begin
-          head <= spare;
-        end else if (push) begin
-          head <= incoming;
-        end
       end
-
       spare_valid <= spare_valid_next;
-      if (push && (spare_valid || !head_free)) begin
-        spare <= incoming;
-      end
+    end
+  end
+
+  // Line registers, each behind a gate that opens exactly when it loads
+  logic head_load;
+  logic spare_load;
+  logic head_clk;
+  logic spare_clk;
+
+  assign head_load  = (head_free & next_present) | ~rst_link_n;
+  assign spare_load = (push & (spare_valid | ~head_free)) | ~rst_link_n;
+
+  dce_icg u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  dce_icg u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_link_n) begin
+      head <= '0;
+    end else if (spare_valid) begin
+      head <= spare;
+    end else begin
+      head <= incoming;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    if (!rst_link_n) begin
+      spare <= '0;
+    end else begin
+      spare <= incoming;
     end
   end
 
   // AW and W of the head line are offered together and complete separately.
   // A line that arrives without credit waits with both valids low.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_clk) begin
     if (!rst_link_n) begin
       aw_pending <= 1'b0;
       w_pending  <= 1'b0;
@@ -201,7 +260,7 @@ module dce_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_clk) begin
     if (!rst_n) begin
       eg_ready   <= '0;
       last_index <= 2'(NUM_CHANNELS - 1);
@@ -215,7 +274,7 @@ module dce_egress
   // Response error
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_clk) begin
     if (!rst_n) begin
       bresp_error <= 1'b0;
     end else if (b_done && m_axi_bresp != 2'b00) begin

@@ -9,6 +9,7 @@ module dce_ingress
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    rst_link_n,
+  input  logic                    scan_en,
 
   // AXI4 write slave
   input  logic                    s_axi_awvalid,
@@ -109,7 +110,26 @@ module dce_ingress
   assign s_axi_wready  = rst_n & head_valid;
   assign w_take        = s_axi_wvalid & s_axi_wready;
 
-  always_ff @(posedge clk) begin
+  // Burst gate: address queue, responses and rob_write. A window reset opens
+  // it too, because it marks the queued bursts as aborted.
+  logic burst_load;
+  logic burst_clk;
+
+  assign burst_load = aw_take
+                    | w_take
+                    | resp_pop
+                    | rob_write
+                    | ~rst_n
+                    | ~rst_link_n;
+
+  dce_icg u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_load),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
     if (!rst_link_n) begin
       queue_valid   <= '0;
       queue_id      <= '0;
@@ -205,20 +225,67 @@ module dce_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Window gates
+  logic landed_load;
+  logic frontier_load;
+  logic freed_load;
+  logic landed_clk;
+  logic frontier_clk;
+  logic freed_clk;
+
+  assign landed_load   = rob_write | (|free_go) | ~rst_n;
+  assign frontier_load = (|frontier_go) | ~rst_n;
+  assign freed_load    = (|free_go) | ~rst_n;
+
+  dce_icg u_landed_gate (
+    .clk         (clk),
+    .enable      (landed_load),
+    .test_enable (scan_en),
+    .gated_clk   (landed_clk)
+  );
+
+  dce_icg u_frontier_gate (
+    .clk         (clk),
+    .enable      (frontier_load),
+    .test_enable (scan_en),
+    .gated_clk   (frontier_clk)
+  );
+
+  dce_icg u_freed_gate (
+    .clk         (clk),
+    .enable      (freed_load),
+    .test_enable (scan_en),
+    .gated_clk   (freed_clk)
+  );
+
+  always_ff @(posedge landed_clk) begin
     if (!rst_n) begin
-      landed        <= '0;
-      frontier_bin  <= '0;
-      frontier_gray <= '0;
-      freed_bin     <= '0;
-      freed_gray    <= '0;
+      landed <= '0;
     end else begin
       landed <= landed_next;
+    end
+  end
+
+  always_ff @(posedge frontier_clk) begin
+    if (!rst_n) begin
+      frontier_bin  <= '0;
+      frontier_gray <= '0;
+    end else begin
       for (int s = 0; s < NUM_STREAMS; s++) begin
         if (frontier_go[s]) begin
           frontier_bin[s]  <= frontier_bin[s] + 1'b1;
           frontier_gray[s] <= to_gray(frontier_bin[s] + 1'b1);
         end
+      end
+    end
+  end
+
+  always_ff @(posedge freed_clk) begin
+    if (!rst_n) begin
+      freed_bin  <= '0;
+      freed_gray <= '0;
+    end else begin
+      for (int s = 0; s < NUM_STREAMS; s++) begin
         if (free_go[s]) begin
           freed_bin[s]  <= freed_bin[s] + 1'b1;
           freed_gray[s] <= to_gray(freed_bin[s] + 1'b1);
@@ -255,22 +322,38 @@ module dce_ingress
   assign strobes_full = &s_axi_wstrb;
   assign accept       = w_take & strobes_full & entry_fits[queue_head];
 
-  // The line registers load on every beat taken, and only rob_write waits
-  // for the judgement, so that the window compare does not drive the enable
-  // of all 512 data bits. Nothing reads them while rob_write is low.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       rob_write <= 1'b0;
+    end else begin
+      rob_write <= accept;
+    end
+  end
+
+  // The line registers load on every beat taken, and only rob_write waits
+  // for the judgement, so that the window compare does not drive the gate
+  // of all 512 data bits. Nothing reads them while rob_write is low.
+  logic line_load;
+  logic line_clk;
+
+  assign line_load = w_take | ~rst_n;
+
+  dce_icg u_line_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (!rst_n) begin
       rob_group <= 1'b0;
       rob_addr  <= '0;
       rob_data  <= '0;
     end else begin
-      rob_write <= accept;
-      if (w_take) begin
-        rob_group <= head_line[0];
-        rob_addr  <= {head_stream, head_line[SLOT_BITS-1:1]};
-        rob_data  <= s_axi_wdata;
-      end
+      rob_group <= head_line[0];
+      rob_addr  <= {head_stream, head_line[SLOT_BITS-1:1]};
+      rob_data  <= s_axi_wdata;
     end
   end
 
@@ -290,7 +373,7 @@ module dce_ingress
   assign s_axi_bid    = resp_id[resp_head];
   assign s_axi_bresp  = resp_error[resp_head] ? RESP_SLVERR : RESP_OKAY;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_link_n) begin
       resp_id     <= '0;
       resp_error  <= '0;

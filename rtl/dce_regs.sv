@@ -9,6 +9,7 @@ module dce_regs
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    rst_hs_n,
+  input  logic                    scan_en,
 
   // AHB-Lite slave
   input  logic                    ahb_hsel,
@@ -108,7 +109,46 @@ module dce_regs
 
   assign ack_seen = (hs_ack_fab[channel] == hs_req[channel]);
 
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------------------
+  // Gates
+  // ---------------------------------------------------------------------------
+
+  // The access gate holds every register of the transfer state and the
+  // request toggles, and is open from the address phase to the end of the
+  // response. The resume lines load only at the end of a STREAM_CTRL write.
+  logic access_load;
+  logic access_clk;
+  logic resume_load;
+  logic resume_clk;
+
+  assign access_load = take
+                     | (state != IDLE)
+                     | ahb_hresp
+                     | ~rst_n
+                     | ~rst_hs_n;
+
+  assign resume_load = ((state == WAIT) & rst_hs_n & ack_seen & hs_write)
+                     | ~rst_n;
+
+  dce_icg u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  dce_icg u_resume_gate (
+    .clk         (clk),
+    .enable      (resume_load),
+    .test_enable (scan_en),
+    .gated_clk   (resume_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Transfer registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       state         <= IDLE;
       ahb_hreadyout <= 1'b1;
@@ -119,7 +159,6 @@ module dce_regs
       hs_stream     <= 1'b0;
       hs_index      <= 2'd0;
       hs_wdata      <= 32'd0;
-      resume_line   <= '0;
     end else begin
       unique case (state)
 
@@ -193,9 +232,7 @@ module dce_regs
           end else if (ack_seen) begin
             state         <= IDLE;
             ahb_hreadyout <= 1'b1;
-            if (hs_write) begin
-              resume_line[{channel, hs_stream}] <= hs_wdata[25:16];
-            end else begin
+            if (!hs_write) begin
               ahb_hrdata <= hs_rdata[channel];
             end
           end
@@ -214,9 +251,18 @@ module dce_regs
   // Request toggles
   // ---------------------------------------------------------------------------
 
+  // Resume lines of STREAM_CTRL
+  always_ff @(posedge resume_clk) begin
+    if (!rst_n) begin
+      resume_line <= '0;
+    end else begin
+      resume_line[{channel, hs_stream}] <= hs_wdata[25:16];
+    end
+  end
+
   // A core or pcie reset clears both ends of the handshake, so the toggles
   // follow rst_hs_n rather than rst_n.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_hs_n) begin
       hs_req <= '0;
     end else if (state == REQUEST) begin

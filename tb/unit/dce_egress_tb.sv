@@ -49,6 +49,7 @@ module dce_egress_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .rst_link_n    (rst_link_n),
+    .scan_en       (1'b0),
     .eg_valid      (eg_valid),
     .eg_ready      (eg_ready),
     .eg_stream     (eg_stream),

@@ -101,6 +101,7 @@ module dce_regs_tb;
     .clk           (fab_clk),
     .rst_n         (rst_n),
     .rst_hs_n      (rst_hs_n),
+    .scan_en       (1'b0),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -83,6 +83,7 @@ module dce_window_tb;
     .clk           (clk_pcie),
     .rst_n         (rst_pcie_n),
     .rst_link_n    (rst_link_n),
+    .scan_en       (1'b0),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awid    (s_axi_awid),
@@ -123,6 +124,7 @@ module dce_window_tb;
   dce_dispatch u_dispatch (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (1'b0),
     .frontier_gray (frontier_gray),
     .freed_gray    (freed_gray),
     .release_gray  (release_gray),
