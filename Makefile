@@ -9,9 +9,12 @@ include tools/tools.mk
 include flow/Makefile.inc
 -include tb/Makefile.inc
 -include flow/backend.mk
+-include flow/handoff_sdc.mk
 -include scripts/sim.mk
 -include scripts/sta.mk
 -include scripts/power.mk
+-include scripts/clock_slew.mk
+-include tools/equiv_units.mk
 
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
@@ -43,6 +46,7 @@ ci-top:
 ci-channel:
 	$(MAKE) ci-flow
 	$(MAKE) equiv-channel
+	$(MAKE) equiv-units
 	$(MAKE) early-channel
 	$(MAKE) early-top-synth
 	$(MAKE) bench-signoff-channel MUTANT_CORES=$(CI_CHANNEL_CORES)
@@ -109,7 +113,7 @@ model:
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_FLAGS   ?=
 SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top bumps-top
-SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power
+SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power clock-slew
 
 signoff:
 	@failed=""; \
@@ -147,6 +151,7 @@ handoff: gds-channel views-channel gds-top views-top
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(SDC_COMMON) $(HANDOFF_DIR)/$$level/; \
 	done
 	cp $(STA_DIR)/trunk_report.txt $(HANDOFF_DIR)/dce_top/
+	$(MAKE) handoff-sdc
 	$(MAKE) handoff-readback
 	cd $(HANDOFF_DIR) && find $(LEVELS) -type f | sort | xargs sha1sum > SHA1SUMS
 

@@ -149,9 +149,21 @@ scan_in, scan_out                               clk_core  bound 1,000 0
 shift mode, every port                          scan_clk  4,000       6,000
 =============================================== ========= =========== ===========
 
-The constraints take the reference register from the sign-off command's SDC
-helper (``at_mean_arrival``), which they source. A chip flow without it can
-give each budget as ``-clock CLK`` and add the mean arrival of section 2.
+Each level and mode is handed off with two constraint files. LEVEL_MODE.sdc
+is the file that sign-off reads: it sources the sign-off command's SDC helper,
+whose ``at_mean_arrival`` names, for each budget's clock, the register nearest
+the mean clock arrival of section 2 as the budget's reference pin.
+LEVEL_MODE_standalone.sdc holds the same constraints, written out from the
+final layout with those reference pins named and the clocks propagated, and
+sources no other file. A chip flow reads the standalone file. The hand-off
+reads each one back without the helper and finds the same clocks, the same
+slack through every port and the same worst slack as from the original.
+
+The reference pins are chosen at SS on the extracted wires, as sign-off
+chooses them, and one file serves every corner. At FF the top's reference
+registers lie 1.2 ps (clk_core), 7.1 ps (clk_pcie) and 0.5 ps (clk_fab) from
+the FF mean arrival, so a budget timed at FF from the standalone file can
+differ from sign-off's by that much.
 
 4. Layers and reserved tracks
 =============================
@@ -312,6 +324,9 @@ LEVEL_*ROLE_clocks.txt     under 1 kB   under 1 kB   mean clock arrival of each
                                                      view
 LEVEL_CORNER.spef          110.7 MB     66.6 MB      parasitics
 LEVEL_MODE.sdc             3 to 7 kB    2 to 5 kB    constraints as signed off
+LEVEL_MODE_standalone.sdc  0.7 MB       0.4 MB       constraints with the
+                                                     reference pins written out,
+                                                     read without the helper
 dce_drive.sdc, dce_ocv.sdc under 1 kB   under 1 kB   files that both modes source
 trunk_report.txt           6 kB                      trunk latency at SS and FF
 ========================== ============ ============ ============================
