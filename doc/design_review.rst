@@ -15,8 +15,9 @@ given only the requirements and the plan, with no part in writing them. Each
 pass worked failing cases through the plan, and each finding below was shown
 with such a case. A second round of cases on the plan followed (R15 to R19),
 and a third, on the leaf gates of the top for release 1.1, was given the
-requirements and the specification's section on those gates (R20 to R29). The
-table gives each finding's case, its severity, the fix or the reason for none,
+requirements and the specification's section on those gates (R20 to R29).
+R30 came from the first layout of those gates. The table gives each
+finding's case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), unit benches by their file under tb/unit, and layout runs by
 their record under runs/.
@@ -281,3 +282,10 @@ their record under runs/.
      - The sections on gate enables, reset lengths and gate timing now name
        the leaf gates.
      - none (text)
+   * - R30
+     - Behind a clock gate, dispatch's data multiplexer select, driven by the
+       free-running quarter count, switched 512 bits of multiplexer and their
+       repair buffers in every idle cycle (0.55 mW, run 111).
+     - medium
+     - The select is held at zero while the channel's data_valid is low.
+     - runs/112 (idle logic 0.03 mW); make equiv-units; test=workload

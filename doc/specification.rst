@@ -694,6 +694,13 @@ that stands still while its gate is closed stands still on the ungated root
 too, so the gate reopens only through a term that comes from outside the
 group: a synchroniser, a port, another gate's group or a partition output.
 
+Logic in front of a closed gate's registers must rest too, or the gate saves
+the flops and not the power. Dispatch's data multiplexers select a macro pair
+by the channel's group and its quarter count, which runs in every cycle, so
+the select is held at zero while the channel's data_valid is low. This leaves
+the data registers' values as they were, since the gate is closed then
+(run 112).
+
 3.8.2 Resets, shift and the mode change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -358,7 +358,14 @@ module dce_dispatch
 
   for (genvar n = 0; n < NUM_CHANNELS; n++) begin : g_data
     logic                    data_clk;
+    logic [2:0]              pick;
     logic [QUARTER_BITS-1:0] quarter;
+
+    // The macro pair is picked by a select that is held at zero while the
+    // channel takes nothing. The quarter count runs in every cycle, and as
+    // the plain select it had switched the 128-bit multiplexer through the
+    // idle run (run 111).
+    assign pick = data_valid[n] ? {data_group[n], data_quarter[n]} : 3'd0;
 
     dce_icg u_data_gate (
       .clk         (clk),
@@ -371,8 +378,7 @@ module dce_dispatch
       if (!data_rst_n) begin
         quarter <= '0;
       end else begin
-        quarter <= {rob_read_data[{data_group[n], data_quarter[n], 1'b1}],
-                    rob_read_data[{data_group[n], data_quarter[n], 1'b0}]};
+        quarter <= {rob_read_data[{pick, 1'b1}], rob_read_data[{pick, 1'b0}]};
       end
     end
 

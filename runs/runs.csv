@@ -51,3 +51,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 100-release-1.0,dce_channel,release,0.0294,0.0,0.0094,,0,
 100-release-1.0,dce_top,release,0.0788,0.0,0.0168,,0,
 101-channel-signoff-release-1-1,dce_channel,signoff,0.0385,0.0,0.0089,,0,7802.1
+111-top-leaf-gates-layout,dce_top,eco,0.0649,0.0,0.0149,12,0,
+112-top-data-select,dce_top,eco,0.0665,0.0,0.0173,5,0,
