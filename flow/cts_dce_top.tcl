@@ -93,6 +93,18 @@ foreach gate [regional_gates] {
 }
 puts "cts: trees on [join $tree_nets {, }]"
 
+# The units' own gates sit on the leaf roots. Their trees are built with the
+# rest of each leaf tree, so that the gated registers are balanced with the
+# free ones.
+set leaf_gates {}
+set regional [regional_gates]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $regional} {
+    lappend leaf_gates $inst
+  }
+}
+puts "cts: [llength $leaf_gates] leaf gates"
+
 # ------------------------------------------------------------------------------
 # Macro write clocks off the tree
 # ------------------------------------------------------------------------------
@@ -127,20 +139,38 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins off the leaf ro
 # Leaf trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# The tree builder balances the branches behind gates only below a clock's
+# source, and a list of nets would leave each gate's tree on its own. The
+# trunk must stay as it is, so for this step each root's driver becomes the
+# source of a clock of its own, and the modes are read again afterwards.
+foreach mode {shift func} {
+  set_mode $mode
+  delete_clock -all
+}
+foreach name $tree_nets {
+  set driver [driver_iterm [$block findNet $name]]
+  create_clock -name root_$name -period 1000 [get_pins [$driver getName]]
+}
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
+delete_clock -all
+read_modes
+set_mode func
 route_nets_on_layers $trunk_layers [get_nets [trunk_nets]]
 
 # ------------------------------------------------------------------------------
 # Macro write clocks on the leaf roots
 # ------------------------------------------------------------------------------
 
-# Each write clock gets a buffer of its own a micron off its pin, fed from the
-# root net of the nearest clk_pcie leaf tree. The macros are then clocked a
-# tree's depth ahead of the ingress registers that write them, which their
-# 50 ps of input hold needs, and the write has the rest of the 2 ns cycle.
-# They are hung before the roots are delayed, so that the delay takes in
-# their load.
+# The write clocks of the macros nearest each clk_pcie leaf root share a
+# buffer west of the middle of their pins, and each write clock then gets a
+# buffer of its own a micron off its pin. The macros are clocked a tree's depth ahead of
+# the ingress registers that write them, which their 50 ps of input hold
+# needs, and the write has the rest of the 2 ns cycle. With only the buffer
+# at the pin, up to 117 um of wire to each macro had hung on the root net,
+# with 145 ps of slew at the buffers' inputs (run 102). They are hung before
+# the roots are delayed, so that the delay takes in their load.
+set macro_groups [dict create]
 foreach {pin old_root} $macro_clocks {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -154,18 +184,39 @@ foreach {pin old_root} $macro_clocks {
     lassign [[[driver_iterm $net] getInst] getLocation] root_x root_y
     set distance [expr {abs($root_x - $x) + abs($root_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $name
       set best_distance $distance
     }
   }
-
-  # The macro's pins face west
-  $pin connect $best
-  insert_buffer -buffer_cell $macro_clock_buffer \
-    -load_pins [get_pins [$pin getName]] -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
-    -buffer_name macro_clock -net_name macro_clock
-  puts [format "cts: %s clocked from %s, %.1f um off" [[$pin getInst] getName] [$best getName] \
+  dict lappend macro_groups $best $pin
+  puts [format "cts: %s clocked from %s, %.1f um off" [[$pin getInst] getName] $best \
     [expr {double($best_distance) / $dbu}]]
+}
+
+dict for {name pins} $macro_groups {
+  set net [$block findNet $name]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    $pin connect $net
+    set box [$pin getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell $macro_group_buffer -load_pins [lmap pin $pins {get_pins [$pin getName]}] \
+    -location [list [expr {$sum_x / $count / $dbu - $macro_group_offset}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name macro_group -net_name macro_group
+
+  # The macros' pins face west
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell $macro_clock_buffer \
+      -load_pins [get_pins [$pin getName]] -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_clock -net_name macro_clock
+  }
 }
 detailed_placement
 
@@ -179,10 +230,10 @@ detailed_placement
 proc tree_arrivals {scene clock root {every 8}} {
   set arrivals {}
   set count 0
-  foreach net [clock_nets $root 0] {
+  foreach net [clock_nets $root 1] {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      if {[$iterm isOutputSignal] || [regexp {^(BUF|INV|ICG)} [$master getName]]} {
         continue
       }
       if {[incr count] % $every} {
@@ -300,7 +351,7 @@ set target [expr {[dict get $targets clk_core] - $macro_clock_lead}]
 foreach name $tree_nets {
   set net [$block findNet $name]
   set driver [[driver_iterm $net] getInst]
-  if {![string match ICG* [[$driver getMaster] getName]]} {
+  if {![string match ICG* [[$driver getMaster] getName]] || $driver in $leaf_gates} {
     continue
   }
   set pins [gate_block_pins $driver]

@@ -556,6 +556,11 @@ puts [format "trunk: clk_pcie gates %.1f ps from the clk_core gates" [expr {-$ga
 set mux_fab  [clock_mux clk_fab]
 set scan_net [[$block findBTerm scan_clk] getNet]
 lassign [port_centre scan_clk] pin_x pin_y
+
+# A buffer at the pin keeps the port's long wire off the line: the line's
+# first buffers had 160 ps of slew at the slow corner behind the port's
+# driver (run 102).
+set scan_net [new_buffer scan_clk_port $trunk_buffer [expr {$core_x0 + 0.5}] $pin_y $scan_net]
 lassign $mux_pcie_xy mux_x mux_y
 set path [list [expr {$core_x0 + 0.5}] $pin_y [expr {$core_x0 + 0.5}] [expr {$mux_y + 1.0}] [expr {$mux_x - 2.0}] [expr {$mux_y + 1.0}]]
 set line [buffer_line scan_clk_trunk $path [stages_for $path] $scan_net]

@@ -173,6 +173,11 @@ set leaf_steps_max    16
 # skew targets hold over every clock pin.
 set macro_clock_lead  0
 
+# The reorder macros' write clocks of each clk_pcie leaf root share one
+# buffer, this far west of the middle of their pins (um).
+set macro_group_buffer BUFx12f_ASAP7_75t_SL
+set macro_group_offset 3.0
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
