@@ -11,6 +11,8 @@ POWER_DIR             ?= build/power
 POWER_SEED            ?= 1
 POWER_LIMIT           ?= 0.15
 POWER_LEVEL_LIMIT     ?= none
+# Release 1.1's target for the top's own cells, reported beside their ratio
+POWER_TOP_TARGET      ?= 0.15
 POWER_MIN_WINDOW_NS   ?= 1000
 POWER_MIN_ANNOTATED   ?= 0.99
 POWER_SIM_TIMEOUT     ?= 900
@@ -114,11 +116,11 @@ define power_measure
 	done
 endef
 
-# Ratio of the levels' sum: $(call power_ratio,NAME COUNT FOLDER ...,REPORT,LIMIT)
+# Ratio of the levels' sum: $(call power_ratio,NAME COUNT FOLDER ...,REPORT,LIMIT[,TARGET])
 define power_ratio
 	rm -f $(2)
 	tclsh scripts/power_ratio.tcl -levels "$(1)" -limit $(3) -annotated $(POWER_MIN_ANNOTATED) \
-	  -report $(2)
+	  $(if $(4),-target $(4)) -report $(2)
 endef
 
 # The router's session for power runs on two threads.
@@ -138,7 +140,7 @@ power-channel: power-measure-channel
 	$(call power_ratio,dce_channel 1 $(POWER_DIR)/channel,$(POWER_DIR)/power_dce_channel.rpt,$(POWER_LEVEL_LIMIT))
 
 power-top: power-measure-top
-	$(call power_ratio,dce_top 1 $(POWER_DIR)/top,$(POWER_DIR)/power_dce_top.rpt,$(POWER_LEVEL_LIMIT))
+	$(call power_ratio,dce_top 1 $(POWER_DIR)/top,$(POWER_DIR)/power_dce_top.rpt,$(POWER_LEVEL_LIMIT),$(POWER_TOP_TARGET))
 
 # The whole design: the top's own cells and four placements of the partition.
 power-total: power-measure-channel power-measure-top

@@ -147,6 +147,17 @@ if {$limit eq "none"} {
 } else {
   puts $channel [format "ratio                         %.4f (limit %s)" $ratio $limit]
 }
+
+# A release target is reported beside the ratio, met or not, and fails
+# nothing: a miss is listed where the release states its figures.
+if {[dict exists $options -target]} {
+  set target [dict get $options -target]
+  if {![string is double -strict $target]} {
+    stop "the target $target is not a number"
+  }
+  puts $channel [format "target                        %s, %s" $target \
+    [expr {$ratio <= $target ? "met" : "not met"}]]
+}
 puts $channel ""
 foreach failure $failures {
   puts $channel "POWER FAIL: $failure"
