@@ -53,3 +53,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 101-channel-signoff-release-1-1,dce_channel,signoff,0.0385,0.0,0.0089,,0,7802.1
 111-top-leaf-gates-layout,dce_top,eco,0.0649,0.0,0.0149,12,0,
 112-top-data-select,dce_top,eco,0.0665,0.0,0.0173,5,0,
+113-top-gate-position,dce_top,eco,0.0535,0.0,0.0176,7,0,
