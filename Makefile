@@ -14,6 +14,7 @@ include flow/Makefile.inc
 -include scripts/sta.mk
 -include scripts/power.mk
 -include scripts/clock_slew.mk
+-include scripts/gatesim.mk
 -include tools/equiv_units.mk
 
 PYTHON   ?= python3
@@ -113,7 +114,7 @@ model:
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_FLAGS   ?=
 SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top bumps-top
-SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power clock-slew
+SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power clock-slew gatesim-top
 
 signoff:
 	@failed=""; \
