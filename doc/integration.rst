@@ -63,46 +63,46 @@ ahb_htrans[0]), and scan_clk and scan_mode, which functional mode holds at 0.
 =========
 
 The clock pins and their insertion are listed below. Latest is the late
-arrival at the last sink, flop or SRAM, from the trunk report (run 076).
+arrival at the last sink, flop or SRAM, from the trunk report (run 114).
 Mean is the mean arrival at the top's own registers, midway between early
 and late, which the top's port budgets count from (the views'
-``*_clocks.txt``, run 092). For clk_fab and scan_clk the range is the
-views' clock-tree arcs at a sharp input edge, earliest to latest sink and
-without derate (run 092).
+``*_clocks.txt``, run 114). The latest sinks of clk_fab and scan_clk were
+not read again for release 1.1; release 1.0's views put them at 404.5 to
+423.2 ps and 497.5 to 576.6 ps at SS (run 092).
 
 ========= ======== ============== ============== ============= =============
 Clock     Period   Latest, SS     Latest, FF     Mean, SS      Mean, FF
 ========= ======== ============== ============== ============= =============
-clk_core  1.0 ns   510.7 (est.)   322.5 (est.)   426.6         268.8
-clk_pcie  2.0 ns   485.6          301.2          427.8         265.4
-clk_fab   4.0 ns   404.5 to 423.2 257.9 to 271.5 413.1         264.2
-scan_clk  10 ns    497.5 to 576.6 325.9 to 379.4 535.7         348.5
+clk_core  1.0 ns   507.3 (est.)   320.3 (est.)   424.0         268.3
+clk_pcie  2.0 ns   480.2          300.5          426.9         271.1
+clk_fab   4.0 ns   .              .              397.8         253.5
+scan_clk  10 ns    .              .              538.6         346.8
 ========= ======== ============== ============== ============= =============
 
 The latest clk_core sink is a history macro's clock pin, whose load comes
 from the macro's typical-only view, so the figures marked est. are
 estimates. The specification's limit is 600 ps on both fast clocks, which
-holds by 89.3 ps (clk_core) and 114.4 ps (clk_pcie).
+holds by 92.7 ps (clk_core) and 119.8 ps (clk_pcie).
 
-The PCIe controller must clock its side of s_axi and m_axi 427.8 ps after the
-engine's clk_pcie pin at SS (265.4 ps at FF) for the budgets of section 3 to
+The PCIe controller must clock its side of s_axi and m_axi 426.9 ps after the
+engine's clk_pcie pin at SS (271.1 ps at FF) for the budgets of section 3 to
 hold as signed off. A controller clocked earlier takes the difference from
 its own share of the budget. clk_pcie and clk_fab are asynchronous to
 clk_core and to each other, and every crossing is synchronised inside the
 engine. scan_clk runs only while scan_mode is 1.
 
 The trunk budgets of the specification (section 3.2) are met with the
-margins below (run 076). Each figure is the worst of its kind at SS.
+margins below (run 114). Each figure is the worst of its kind at SS.
 
 =================================== ============ ============ ========
 Segment                             clk_core     clk_pcie     Budget
 =================================== ============ ============ ========
-pin to regional gate                247.3        233.6        260
-pin to partition clock port         277.2        257.0        290
-partition port to its latest sink   233.6 (est.) 207.9        280
-gates of one clock apart            11.5         5.7          25
-internal insertion, four placements 0.1          0.3          5
-skew across the hierarchy           59.5 (est.)  39.3         100
+pin to regional gate                241.9        232.6        260
+pin to partition clock port         271.7        255.7        290
+partition port to its latest sink   235.8 (est.) 224.6        280
+gates of one clock apart            7.3          2.8          25
+internal insertion, four placements 0.2          0.2          5
+skew across the hierarchy           58.9 (est.)  30.7         100
 =================================== ============ ============ ========
 
 3. Port budgets
@@ -436,17 +436,24 @@ counted with the handshake bound. The other rows differ by construction:
 ===============================
 
 Release 1.0 (commit 4acfd70) passes the sign-off command's release run at
-both levels (run 100). The misses and weaknesses that concern the chip are
+both levels (run 100). The layouts of release 1.1 (runs 101 and 112) are
+judged by whole runs at each level (runs 101 and 114); the release run of
+1.1 is still to come. The misses and weaknesses that concern the chip are
 listed below.
 
 ================================== ================================ ==========
 Item                               Figure                           Run
 ================================== ================================ ==========
-top's own idle power               52.05% of full load (the engine  076
-                                   8.21% against 15%)
-func views, scan_out arcs          read alone at SS, scan_out[17]   092
+top's own idle power               17.74% of full load against      112, 113
+                                   release 1.1's 15% (1.0: 52.05%);
+                                   the engine 2.94% against 15%
+gate-level bench in Verilator      test=workload fails on the top's 114
+                                   netlists (one edge early behind
+                                   the leaf gates); the simulator
+                                   runs all 24 bench runs clean
+func views, scan_out arcs          read alone at SS, scan_out[10]   114
                                    misses its 1,000 ps bound by
-                                   284.0 ps, since the arc holds
+                                   139.3 ps, since the arc holds
                                    the insertion
 views, bounded crossings           about 190 ps pessimistic against 092
                                    flat at SS (section 10.3)
@@ -478,5 +485,43 @@ hold slack                   +9.4 ps                +16.8 ps
 static drop, VDD / VSS       0.34% / 0.35%          1.93% / 1.69%
 drop share of the level      1%                     2%
 GDS md5                      ad097faac7c4...        a7196bf57ca4...
+============================ ====================== ======================
+
+13. Release 1.1
+===============
+
+Release 1.1 gates the clocks of the top's own registers and is built on the
+layouts of runs 101 (partition) and 112 (top). Its release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout, has not been made
+yet. The changes that concern the chip are listed below.
+
+- The top's RTL holds 17 leaf clock gates (specification, section 3.8).
+  They change the RTL after release 1.0's freeze, because the scan clock
+  multiplexer at the root of every top clock kept synthesis from gating the
+  top's registers, which idled at 52% of their full load (run 082). Each
+  changed unit is proved equal to its RTL of release 1.0 with scan_en held
+  low, so the ports behave as before, cycle for cycle. The RTL is frozen
+  again at commit 1afd0c6, the last commit that changes rtl/.
+- scan_en also opens every leaf gate, so shift and the scan chains are as
+  before: 20 chains through the top, 4,459 of its own flops.
+- Every mode's constraints hold a clock-path slew limit of 100 ps
+  (specification, section 3.9), and the hand-off adds
+  LEVEL_MODE_standalone.sdc (section 3), which a chip flow reads.
+- The partition has no loadless cells left, and its layout changed (run
+  101); its ports, pins and views keep their names.
+
+The figures of the whole runs are listed below.
+
+============================ ====================== ======================
+Figure                       dce_channel (run 101)  dce_top (run 114)
+============================ ====================== ======================
+verdict                      SIGNOFF PASS, 28       SIGNOFF FAIL, 26
+                             checks                 passed; gatesim,
+                                                    power and ir are
+                                                    tool items
+setup slack, SS              +38.5 ps               +64.3 ps
+hold slack                   +8.9 ps                +15.9 ps
+static drop, VDD / VSS       0.43% / 0.35%          not made
+idle / full load, TT         0.123 / 17.628 mW      1.893 / 10.671 mW
 ============================ ====================== ======================
 

@@ -963,5 +963,21 @@ first VDD pad               on the west-most VDD strap, one pitch above the
 
 The standard cells' idle power, with the channels idle and the clocks
 running, is at most 15% of their power at full load. The target is met by the
-engine as a whole, whose regional gates close the idle channels' clock trees.
-The SRAMs are excluded.
+engine as a whole, whose regional gates close the idle channels' clock trees,
+and the leaf gates of section 3.8 close those of the top's own registers.
+The SRAMs are excluded. The figures of release 1.1 are listed below (run
+112, typical corner).
+
+============================ ============ ============ ==========
+Cells                        Idle         Full load    Ratio
+============================ ============ ============ ==========
+top's own                    1.893 mW     10.671 mW    17.74%
+one partition                0.123 mW     17.628 mW    0.70%
+engine (top and four         2.384 mW     81.183 mW    2.94%
+partitions)
+============================ ============ ============ ==========
+
+Release 1.1 also aims at 15% for the top's own cells alone, which they miss.
+The floor is set by the 522 synchroniser bits, which must see every edge,
+with their leaf trees, by the trunks to the regional gates and by the reorder
+macros' write clocks, together about 14% of the full load (run 113).

@@ -3,9 +3,9 @@
 .. Second attempt: dispatch's data select held while a channel takes nothing
 .. ============================================================================
 
-==============================================
+==================================================
 112 Top, data select held at rest (second attempt)
-==============================================
+==================================================
 
 1. Cause and change
 ===================

@@ -3,9 +3,9 @@
 .. Third attempt: leaf gates moved to the roots of their trees
 .. ============================================================================
 
-==============================================
+================================================
 113 Top, leaf gates at the roots (third attempt)
-==============================================
+================================================
 
 1. Idea
 =======

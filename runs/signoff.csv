@@ -26,16 +26,15 @@ dce_top,bench_idle_window_ns,3000
 dce_top,bench_out_bytes_per_core_cycle,32
 dce_top,bench_steady_end_ns,4466
 dce_top,bench_steady_start_ns,1830
-dce_top,cell_area_um2,4427.89
-dce_top,core_area_um2,170619
-dce_top,die_area_um2,174237
+dce_top,cell_area_um2,4496.89
+dce_top,core_area_um2,170580
+dce_top,die_area_um2,174197
 dce_top,excepted_endpoints,3694
 dce_top,exceptions,23
-dce_top,hold_slack_ns,0.016816
+dce_top,hold_slack_ns,0.015949
 dce_top,max_delays_ns,17
 dce_top,period_ns,1
-dce_top,power_mw,202.718
-dce_top,setup_slack_ns,0.078821
-dce_top,synth_cells,18988
-dce_top,timed_endpoints,23294
-dce_top,wire_length_um,957527
+dce_top,setup_slack_ns,0.064277
+dce_top,synth_cells,19203
+dce_top,timed_endpoints,23362
+dce_top,wire_length_um,931786
