@@ -15,6 +15,7 @@ include flow/Makefile.inc
 -include scripts/power.mk
 -include scripts/clock_slew.mk
 -include scripts/gatesim.mk
+-include scripts/ir.mk
 -include tools/equiv_units.mk
 
 PYTHON   ?= python3
@@ -114,7 +115,7 @@ model:
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_FLAGS   ?=
 SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top bumps-top
-SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power clock-slew gatesim-top
+SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power clock-slew gatesim-top ir-top
 
 signoff:
 	@failed=""; \

@@ -63,18 +63,23 @@ layout (run 115).
 gatesim, power and ir: the bench's workload run fails on the top's
 synthesized and final netlists in Verilator, with one clk_pcie cycle
 without m_axi_awvalid in the steady window, from three random starts and
-from all ones; power and ir take their activity from that run and stop. A
-trace of both netlists against the RTL in Verilator, from zeros, shows the
-first difference at 118 ns: dispatch's synchroniser of stream 6's frontier
-reads Gray 0x008 in the netlist where the RTL still holds 0, so the netlist
-sends a credit of stream 6 at 138 ns that the RTL sends later. The same
+from all ones; power and ir take their activity from that run and stop.
+Traces of the synthesized netlist and of the RTL in Verilator, from zeros,
+first differ at 92 ns in ingress: the write of that edge sets landed bit 3
+of stream 2 in the RTL and bit 2 in the netlist. The landed bits and the
+line registers that give the slot sit behind two different leaf gates, and
+in the netlist they run one slot behind the RTL's from then on. From
+there the netlist's window runs differently (dispatch sees stream 6's
+frontier at Gray 0x008 at 118 ns and sends a credit at 138 ns that the RTL
+sends later). The same
 synthesized netlist in the simulator, which schedules by the language's
 rules, gives port traces identical to the RTL's over the whole workload run
 (3,701 clk_pcie cycles), and the RTL passes in both. The leaf-gated registers
 behind the scan clock multiplexer are taken one edge out of step in
-Verilator's build of the flat netlist; a small design with the same
-multiplexer, latch gate and registers ran correctly in both simulators, so
-the exact trigger was not isolated. The items stand in signoff/pending with
+Verilator's build of the flat netlist. Two small designs with the same
+multiplexer and latch gates, one with a gated register capturing a free one
+and one with two gated groups, one capturing the other, ran alike in
+Verilator and in Icarus, so the exact trigger was not isolated. The items stand in signoff/pending with
 'tool:' reasons, and these stand in:
 
 - make gatesim-top runs all 12 bench tests on both netlists in the
@@ -82,9 +87,13 @@ the exact trigger was not isolated. The items stand in signoff/pending with
   the netlist, the workload run fails).
 - make power gives the top's own cells 1.893 mW idle and 10.671 mW at full
   load (run 112) from the simulator's runs of the final netlist.
-- No own drop analysis was made. The grid and bumps are release 1.0's,
-  where the whole run read 1.93% and 1.69%, and the top's own cells draw
-  less at full load than in 1.0.
+- make ir-top solves the static drop of both rails with the power of the
+  simulator's workload run on the final netlist (TT, the top's own cells and
+  reorder macros, 76.2 mW) fed at the configuration's 972 VDD and 891 VSS
+  bump points: 1.72% on VDD and 1.74% on VSS, against the top's 2%. It leaves
+  out the partitions' current, which enters at their own pins; release 1.0's
+  whole run read 1.93% and 1.69% on the same grid. Fed at four points a rail
+  it fails (47.45% and 40.67%).
 
 4. Own scripts and hand-off
 ===========================

@@ -75,7 +75,7 @@ The targets and the measured results are listed below.
 | Whole sign-off, top, both modes | SIGNOFF FAIL, 26 checks passed: gatesim, power and ir are 'tool:' items in signoff/pending (the bench's gate-level workload run in Verilator), levels needed the partition's run again (run 115); setup +64.3 ps at SS, hold +15.9 ps | open (tool items listed) | runs/114 |
 | Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.78% / 99.69%, branches 99.30% / 99.34% | met | runs/101, runs/114 |
 | Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30, 20 of 20; top 27 of 30, 19 of 20 | met | runs/101, runs/114 |
-| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.43% / 0.35%; top not made in run 114 (tool item); 1.93% / 1.69% on the same grid in release 1.0 | met at the partition; open at the top | runs/101, runs/114 |
+| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.43% / 0.35%; top not made by sign-off in run 114 (tool item), 1.72% / 1.74% by `make ir-top` without the partitions' current (1.0: 1.93% / 1.69%) | met at the partition; open at the top | runs/101, runs/114 |
 | Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +28.0 ps; hold +9.45 ps at FF in both modes | met | runs/114 |
 | Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/114 |
 | Insertion at most 600 ps, clk_core and clk_pcie | 507.3 ps and 480.2 ps at SS | met | runs/114 |
@@ -126,7 +126,7 @@ empty HOME it passed in 14 minutes 56 seconds on this machine; CIRESULT
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
 own scripts (`scan-shift`, `four-state`, `layout-figures`, `power`,
-`clock-slew`); it fails unless both levels pass and every script passes, and
+`clock-slew`, `gatesim-top`, `ir-top`); it fails unless both levels pass and every script passes, and
 `make signoff SIGNOFF_FLAGS=--release`, from a clean checkout with build/
 empty, is the release run. `make model` runs the two Murphi models of the window
 protocol (outside CI), `make bench` runs every testbench run in Verilator and
