@@ -521,7 +521,9 @@ verdict                      SIGNOFF PASS, 28       SIGNOFF FAIL, 26
                                                     tool items
 setup slack, SS              +38.5 ps               +64.3 ps
 hold slack                   +8.9 ps                +15.9 ps
-static drop, VDD / VSS       0.43% / 0.35%          not made
+static drop, VDD / VSS       0.43% / 0.35%          not made by sign-off;
+                                                    1.72% / 1.74% by
+                                                    make ir-top
 idle / full load, TT         0.123 / 17.628 mW      1.893 / 10.671 mW
 ============================ ====================== ======================
 

@@ -58,7 +58,7 @@ within that figure, with no multicycle exception in the constraints.
 levels: the partition's run 101 was made before the last RTL change
 (rtl/dce_dispatch.sv, run 112), which the partition does not use but whose
 file the check compares. The partition was judged whole again on the same
-layout (run 115).
+layout (run 115), after which the top's levels check passes alone.
 
 gatesim, power and ir: the bench's workload run fails on the top's
 synthesized and final netlists in Verilator, with one clk_pcie cycle

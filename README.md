@@ -72,7 +72,7 @@ The targets and the measured results are listed below.
 | Top's own full load at most 2% above 1.0's | 10.671 mW against 12.213 mW (-12.6%) | met | runs/112 |
 | Throughput 32.0 bytes a core cycle (four channels) | 32.000 | met | bench `test=workload`, runs/112 |
 | Whole sign-off, partition, both modes | SIGNOFF PASS, 28 checks: setup +38.5 ps at SS, hold +8.9 ps | met | runs/101 |
-| Whole sign-off, top, both modes | SIGNOFF FAIL, 26 checks passed: gatesim, power and ir are 'tool:' items in signoff/pending (the bench's gate-level workload run in Verilator), levels needed the partition's run again (run 115); setup +64.3 ps at SS, hold +15.9 ps | open (tool items listed) | runs/114 |
+| Whole sign-off, top, both modes | SIGNOFF FAIL, 26 checks passed: gatesim, power and ir are 'tool:' items in signoff/pending (the bench's gate-level workload run in Verilator), levels passes since the partition's run again (run 115); setup +64.3 ps at SS, hold +15.9 ps | open (tool items listed) | runs/114 |
 | Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.78% / 99.69%, branches 99.30% / 99.34% | met | runs/101, runs/114 |
 | Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30, 20 of 20; top 27 of 30, 19 of 20 | met | runs/101, runs/114 |
 | Static IR drop 3% per rail (1% partition, 2% top) | partition 0.43% / 0.35%; top not made by sign-off in run 114 (tool item), 1.72% / 1.74% by `make ir-top` without the partitions' current (1.0: 1.93% / 1.69%) | met at the partition; open at the top | runs/101, runs/114 |
