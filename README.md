@@ -23,17 +23,23 @@ project needs; only its SIGNOFF PASS counts as signed off.
 Release 1.1 is under way: it adds clock gates to the top's own logic, a
 clock-path slew limit with its own check, standalone hand-off constraints,
 and removes the partition's last loadless cells. The layouts of runs 101
-(partition) and 112 (top) are both signed off by whole runs recorded in
-runs/signoff.csv: the partition passes (SIGNOFF PASS, 28 checks, runs 101
-and 115). The top's whole run (run 114) fails only on items that signoff/pending
-lists: the bench's gate-level workload run fails in Verilator on the top's
-netlists, and the power and drop checks take their activity from it. The same
-netlists pass every bench test in the simulator (`make gatesim-top`), whose
-event order follows the language's rules, and that stands in (run 114). The release run itself, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with build/ empty, has not
-been run for 1.1 yet, so release 1.1 has no commit. The figures below are
-those of runs 101, 112, 114 and 115, whose layouts and scripts are those of
-commit 2c7f757 (RTL frozen again at commit 1afd0c6).
+(partition) and 112 (top) are judged by whole runs recorded in
+runs/signoff.csv. The partition passes (SIGNOFF PASS, 28 checks, runs 101
+and 115). The top's whole run (run 114) ends SIGNOFF FAIL: its levels check
+passes since run 115, and gatesim, power and ir are listed in
+signoff/pending as tool items. The bench's gate-level workload run fails in
+Verilator on the top's netlists, and the power and drop checks take their
+activity from it. The same netlists pass every bench test in the simulator,
+whose event order follows the language's rules (`make gatesim-top`), and the
+project's power and drop scripts stand in (run 114). Only SIGNOFF PASS is
+signed off, so the top is not signed off yet.
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout with build/ empty, has not been made for 1.1, so release 1.1 has no
+commit. The figures below are those of runs 101, 112, 114 and 115. Their
+layouts are built by the flow of commit 2e7e1da from the RTL of commit
+1afd0c6, where the RTL is frozen again, and no later commit changes them;
+this status is true at the commit that adds the CI figure below.
 
 Release 1.0 is commit 4acfd70 (tag v1.0), which passed the release run at
 both levels (runs/100). It stays buildable: `git checkout 4acfd70`, then
@@ -121,7 +127,9 @@ the proofs of the gated top units against release 1.0 (`make equiv-units`),
 `signoff run --early` on both levels and `signoff run --only
 lock,design,bench,coverage` at the partition. `.ci/run` installs what these
 use and calls it. In a clean clone of the release commit 4acfd70 with an
-empty HOME it passed in 14 minutes 56 seconds on this machine; CIRESULT
+empty HOME it passed in 14 minutes 56 seconds on this machine, and in a
+clean clone of commit b91ac01 (release 1.1's work, with the unit proofs) in
+16 minutes 15 seconds.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
