@@ -65,16 +65,20 @@ synthesized and final netlists in Verilator, with one clk_pcie cycle
 without m_axi_awvalid in the steady window, from three random starts and
 from all ones; power and ir take their activity from that run and stop.
 Traces of the synthesized netlist and of the RTL in Verilator, from zeros,
-first differ at 92 ns in ingress: the write of that edge sets landed bit 3
-of stream 2 in the RTL and bit 2 in the netlist. The landed bits and the
-line registers that give the slot sit behind two different leaf gates, and
-in the netlist they run one slot behind the RTL's from then on. From
+first differ in ingress at the clk_pcie edge at 90 ns: the line registers
+behind u_line_gate take line 3 of stream 2 in the RTL and line 2 in the
+netlist, and the landed bit of the next edge follows them. The burst gate
+passes the same edges in both, and its AXI inputs are the same, so the
+difference is in a value that a gated register takes, not in an edge. From
 there the netlist's window runs differently (dispatch sees stream 6's
 frontier at Gray 0x008 at 118 ns and sends a credit at 138 ns that the RTL
 sends later). The same
 synthesized netlist in the simulator, which schedules by the language's
 rules, gives port traces identical to the RTL's over the whole workload run
-(3,701 clk_pcie cycles), and the RTL passes in both. The leaf-gated registers
+(3,701 clk_pcie cycles), and the RTL passes in both. (A first such run read
+the RTL's dce_top beside the netlist's, and the simulator took the RTL's; the
+comparison given here read the netlist alone, whose internal names a probe
+reached.) The leaf-gated registers
 behind the scan clock multiplexer are taken one edge out of step in
 Verilator's build of the flat netlist. Two small designs with the same
 multiplexer and latch gates, one with a gated register capturing a free one
