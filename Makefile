@@ -112,7 +112,7 @@ model:
 # SIGNOFF PASS at both levels and every script passes. The release run is
 # make signoff SIGNOFF_FLAGS=--release, which compares the figures with
 # runs/signoff.csv.
-SIGNOFF_JOBS    ?= 4
+SIGNOFF_JOBS    ?= 8
 SIGNOFF_FLAGS   ?=
 SIGNOFF_LAYOUTS := gds-channel views-channel gds-top views-top bumps-top
 SIGNOFF_SCRIPTS := scan-shift four-state layout-figures power clock-slew gatesim-top ir-top
