@@ -84,7 +84,9 @@ Verilator's build of the flat netlist. Two small designs with the same
 multiplexer and latch gates, one with a gated register capturing a free one
 and one with two gated groups, one capturing the other, ran alike in
 Verilator and in Icarus, so the exact trigger was not isolated. The items stand in signoff/pending with
-'tool:' reasons, and these stand in:
+'tool:' reasons, and these stand in (run 116 later found the cause: the
+netlist's build draws the bench's random numbers in another order, and the
+RTL misses the same way under most other write orders):
 
 - make gatesim-top runs all 12 bench tests on both netlists in the
   simulator: 24 of 24 pass (with egress's head gate held shut in a copy of
