@@ -82,15 +82,24 @@ none         1830.1-4466.1 ns     84,352     0          32.000
 600 ns       1828.1-4462.1 ns     84,288     0          32.000
 ============ ==================== ========== ========== ====================
 
-Each miss is one clk_pcie cycle in about 1,300. At the gap all four
-channels offer a line, but the line of the channel whose turn came two
-cycles earlier was late. In the run with the draw at 30 ns, channel 3's
-line is missing at 4,106 ns, the next grant goes to channel 3 again while
-its one line is taken (eg_valid 1000 at 4,110 ns), and the lines of the
-other three arrive one cycle after that grant was registered. The four
-channels together produce exactly one line per clk_pcie cycle, the egress
-rate, so a late line cannot be made up. What delayed the channel's line
-inside the partition was not traced.
+Each miss is one clk_pcie cycle in about 1,300. Over a whole run, past
+the start-up, m_axi_awvalid drops for single isolated cycles, once or twice
+a run at times that follow the write order (at 4,114 ns for the draw at
+30 ns; at 746 and 4,250 ns for the draw at 100 ns), and the window catches
+one of them or none. The workload's own order has its one such cycle at
+1,202 ns, before the window opens at 1,830 ns.
+
+In the run with the draw at 30 ns, every channel's copy engine delivers 8
+bytes in every core cycle from 4,060 to 4,116 ns, so no channel stalls.
+Channel 3 ends a chunk at 4,101 ns and starts the other stream's, and its
+next line falls due out of turn: at 4,106 ns it is not offered when its
+turn comes, at
+4,110 ns it is the only line offered and is granted twice (eg_valid 1000),
+and the other three channels' lines arrive one cycle after that grant was
+registered, so the cycle at 4,114 ns has no line. The four channels
+together produce exactly one line per clk_pcie cycle, the egress rate, so
+such a cycle cannot be made up. The partial lines at chunk ends and the
+registered grant were not examined further.
 
 4. Outcome
 ==========
@@ -99,9 +108,10 @@ inside the partition was not traced.
   RTL of both releases misses the same way under most write orders, and the
   workload run's one write order happens to pass on the RTL. The rows in
   signoff/pending no longer call it a tool fault.
-- The throughput of 32.000 bytes a core cycle holds for the workload's own
-  write order only. Under other orders it is 31.973 to 31.976, one egress
-  cycle in about 1,300. This is listed as a weakness of both releases.
+- The window reads 32.000 bytes a core cycle only where none of these
+  isolated cycles falls into it, as with the workload's own write order.
+  Under other orders it reads 31.973 to 31.976, one egress cycle in about
+  1,300. This is listed as a weakness of both releases.
 - The power and drop checks take their activity from the failing run and
   stay open with it. The project's power and drop scripts stand in (runs
   112 and 114).
