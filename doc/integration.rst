@@ -447,9 +447,16 @@ Item                               Figure                           Run
 top's own idle power               17.74% of full load against      112, 113
                                    release 1.1's 15% (1.0: 52.05%);
                                    the engine 2.94% against 15%
-gate-level bench in Verilator      test=workload fails on the top's 114
-                                   netlists (one edge early behind
-                                   the leaf gates); the simulator
+egress throughput                  one clk_pcie cycle without a     116
+                                   write, once or twice a run after
+                                   start-up, at times that follow
+                                   the write order; the workload's
+                                   window reads 31.973 to 31.976
+                                   bytes a core cycle under 9 of 13
+                                   other orders (release 1.0 alike)
+gate-level bench in Verilator      test=workload fails on the top's 114,
+                                   netlists, which get another      116
+                                   write order there; the simulator
                                    runs all 24 bench runs clean
 func views, scan_out arcs          read alone at SS, scan_out[10]   114
                                    misses its 1,000 ps bound by
