@@ -160,7 +160,7 @@ their record under runs/.
      - test=workload (throughput and no idle egress cycle in the window);
        tb/unit/dce_egress_fifo_tb.sv. Under 9 of 13 other write orders the
        window holds one idle egress cycle (make bench-orders, run 116), a
-       listed miss whose cause inside the partition was not traced
+       listed miss whose cause was not fully traced
    * - R15
      - A cap on the write-behind queue does not bound a write's age: at depth
        48, word 1000 waits behind reads of macro 0 and a match at offset 56
