@@ -436,10 +436,9 @@ counted with the handshake bound. The other rows differ by construction:
 ===============================
 
 Release 1.0 (commit 4acfd70) passes the sign-off command's release run at
-both levels (run 100). The layouts of release 1.1 (runs 101 and 112) are
-judged by whole runs at each level (runs 101 and 114); the release run of
-1.1 is still to come. The misses and weaknesses that concern the chip are
-listed below.
+both levels (run 100). Release 1.1 (commit cec61df) passes it at the
+partition and fails it at the top on the egress's missed cycle (runs 116
+and 117). The misses and weaknesses that concern the chip are listed below.
 
 ================================== ================================ ==========
 Item                               Figure                           Run
@@ -497,10 +496,12 @@ GDS md5                      ad097faac7c4...        a7196bf57ca4...
 13. Release 1.1
 ===============
 
-Release 1.1 gates the clocks of the top's own registers and is built on the
-layouts of runs 101 (partition) and 112 (top). Its release run, ``make
-signoff SIGNOFF_FLAGS=--release`` from a clean checkout, has not been made
-yet. The changes that concern the chip are listed below.
+Release 1.1 is commit cec61df. It gates the clocks of the top's own
+registers and is built on the layouts of runs 101 (partition) and 112
+(top). Its release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout, rebuilt both layouts byte for byte and passes at the
+partition, but not at the top (run 117), so release 1.1 is not signed off.
+The changes that concern the chip are listed below.
 
 - The top's RTL holds 17 leaf clock gates (specification, section 3.8).
   They change the RTL after release 1.0's freeze, because the scan clock
@@ -517,20 +518,27 @@ yet. The changes that concern the chip are listed below.
 - The partition has no loadless cells left, and its layout changed (run
   101); its ports, pins and views keep their names.
 
-The figures of the whole runs are listed below.
+The figures of the release run are listed below.
 
 ============================ ====================== ======================
-Figure                       dce_channel (run 101)  dce_top (run 114)
+Figure                       dce_channel            dce_top
 ============================ ====================== ======================
-verdict                      SIGNOFF PASS, 28       SIGNOFF FAIL, 26
+verdict                      SIGNOFF PASS, 29       SIGNOFF FAIL, 28
                              checks                 passed; gatesim,
-                                                    power and ir are
-                                                    tool items
+                                                    power and ir failed
 setup slack, SS              +38.5 ps               +64.3 ps
 hold slack                   +8.9 ps                +15.9 ps
 static drop, VDD / VSS       0.43% / 0.35%          not made by sign-off;
                                                     1.72% / 1.74% by
                                                     make ir-top
 idle / full load, TT         0.123 / 17.628 mW      1.893 / 10.671 mW
+GDS md5                      25c0b370154e...        5ceafbfbc019...
 ============================ ====================== ======================
 
+The top's three failures come from one cause (run 116). Sign-off runs the
+bench on the netlists in Verilator, where the gated netlist meets another
+write order than the RTL, and under that order the egress misses one
+clk_pcie cycle in the throughput window. The RTL of releases 1.0 and 1.1
+misses the same way under 9 of 13 other write orders, so the miss is a
+weakness of the design that both releases share (section 11), not a
+difference between the netlist and the RTL.
