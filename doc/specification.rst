@@ -354,6 +354,15 @@ for each such event. The unit bench measured 16.0 ns at most, with the CRC's res
 place, and no writer wait at full rate, so the round trip has no margin left
 beyond the cycle-exact sum above.
 
+The four channels together fill exactly one line a clk_pcie cycle, the
+egress rate, so the egress has no spare cycle. When a channel's line falls
+due out of turn, an egress cycle can find no line, and the cycle is not made
+up. In the workload this happens once or twice a run after start-up, at
+times that follow the write order. In the case that was traced, every copy
+engine ran at full rate and the late channel had just ended a chunk
+(run 116). The throughput window of the workload then reads 31.973
+to 31.976 bytes a core cycle instead of 32.000 under most write orders.
+
 2.9 Sizing
 ----------
 
