@@ -360,8 +360,8 @@ due out of turn, an egress cycle can find no line, and the cycle is not made
 up. In the workload this happens once or twice a run after start-up, at
 times that follow the write order. In the case that was traced, every copy
 engine ran at full rate and the late channel had just ended a chunk
-(run 116). The throughput window of the workload then reads 31.973
-to 31.976 bytes a core cycle instead of 32.000 under most write orders.
+(run 116). Under 9 of 13 other write orders, the workload's throughput
+window reads 31.973 to 31.976 bytes a core cycle instead of 32.000.
 
 2.9 Sizing
 ----------
