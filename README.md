@@ -142,9 +142,10 @@ the proofs of the gated top units against release 1.0 (`make equiv-units`),
 `signoff run --early` on both levels and `signoff run --only
 lock,design,bench,coverage` at the partition. `.ci/run` installs what these
 use and calls it. In a clean clone of the release commit 4acfd70 with an
-empty HOME it passed in 14 minutes 56 seconds on this machine, and in a
+empty HOME it passed in 14 minutes 56 seconds on this machine, in a
 clean clone of commit b91ac01 (release 1.1's work, with the unit proofs) in
-16 minutes 15 seconds.
+16 minutes 15 seconds, and in a clean clone of commit e23921a (after release
+1.1's release run) in 15 minutes 29 seconds.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
