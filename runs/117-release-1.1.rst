@@ -147,5 +147,6 @@ static drop of the top            1.72% / 1.74% (at most 2%), without the
   with release 1.0 (the egress cycle).
 - The command's own drop analysis and power at the top were not made. The
   project's scripts stand in, with the simulator's activity.
-- CI was not run beside the release run. It ran afterwards on the commit
-  that lands this record (README).
+- CI was not run beside the release run. It ran afterwards in a clean
+  clone of commit e23921a, which holds this record, with an empty HOME, and
+  passed in 15 minutes 29 seconds.
