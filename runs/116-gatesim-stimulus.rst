@@ -101,7 +101,18 @@ together produce exactly one line per clk_pcie cycle, the egress rate, so
 such a cycle cannot be made up. The partial lines at chunk ends and the
 registered grant were not examined further.
 
-4. Outcome
+4. Trial of another grant
+=========================
+
+One change of the egress's grant was tried in a scratch copy of the RTL and
+not adopted: when the egress takes a line and no other channel offers one,
+it grants the next channel in turn ahead of its line, in place of the
+channel whose line it is taking. Under the same 13 write orders 5 still
+miss one egress cycle (120, 150, 300, 333 and 500 ns), against 9. As the
+channels produce exactly the egress rate, a grant alone cannot remove the
+miss; it needs a line of margin above that rate.
+
+5. Outcome
 ==========
 
 - The gatesim miss is the design's, not the netlist's or the command's: the
