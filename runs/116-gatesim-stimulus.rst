@@ -108,9 +108,10 @@ One change of the egress's grant was tried in a scratch copy of the RTL and
 not adopted: when the egress takes a line and no other channel offers one,
 it grants the next channel in turn ahead of its line, in place of the
 channel whose line it is taking. Under the same 13 write orders 5 still
-miss one egress cycle (120, 150, 300, 333 and 500 ns), against 9. As the
-channels produce exactly the egress rate, a grant alone cannot remove the
-miss; it needs a line of margin above that rate.
+miss one egress cycle (120, 150, 300, 333 and 500 ns), against 9. Since
+the channels produce exactly the egress rate, a change of the grant alone
+is not expected to remove every miss, and a margin above that rate would
+be needed.
 
 5. Outcome
 ==========
