@@ -9,7 +9,7 @@ recent-output register per stream and four history macros per partition), and
 the output goes straight into GPU memory on a 512-bit AXI4 master, one line per
 clk_pcie cycle. The core clock runs at 1.0 GHz.
 
-![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 112, the layout of the status below)](runs/dce_top_routed.png)
+![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 112, rebuilt byte for byte by the release run 117)](runs/dce_top_routed.png)
 
 The design is specified in doc/: the specification (structure, clocking,
 floorplan and the budgets derived there), the interface (every port, register
@@ -46,8 +46,7 @@ The figures below are those of the release run (run 117) unless another
 run is named. Its layouts are built by the flow of commit 2e7e1da from the
 RTL of commit 1afd0c6, where the RTL is frozen again, and came out byte for
 byte as those of runs 101 and 112. Commits after cec61df change records,
-documents and the bench-orders target only; this status is true at the
-commit that adds the CI figure below.
+documents and the bench-orders target only, and none changes a layout.
 
 Release 1.0 is commit 4acfd70 (tag v1.0), which passed the release run at
 both levels (runs/100). It stays buildable: `git checkout 4acfd70`, then
