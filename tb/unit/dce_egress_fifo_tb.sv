@@ -15,6 +15,7 @@ module dce_egress_fifo_tb;
 
   // mode 0: random traffic, random eg_ready and resets
   // mode 1: full-rate words, eg_ready one cycle in four, no resets
+  // mode 2: full-rate words, last lines of 1 to 8 words, eg_ready always
   int    mode;
   int    seed;
   int    chunk_limit;
@@ -273,6 +274,8 @@ module dce_egress_fifo_tb;
     int pick;
     if (mode == 1) begin
       length = 4096;
+    end else if (mode == 2) begin
+      length = 4096 + 8 * (1 + chunks_started % 8);
     end else begin
       pick = $urandom % 10;
       if (pick < 5) begin
@@ -288,7 +291,7 @@ module dce_egress_fifo_tb;
     end
     written    = length;
     error_code = 4'd0;
-    pick       = (mode == 1) ? 0 : $urandom % 10;
+    pick       = (mode != 0) ? 0 : $urandom % 10;
     if (pick == 7) begin
       written    = $urandom % length;
       error_code = 4'd8 + 4'($urandom % 2);
@@ -303,7 +306,7 @@ module dce_egress_fifo_tb;
     for (int i = 0; i < written; i++) begin
       chunk_bytes[i] = 8'($urandom);
     end
-    end_delay = (mode == 1 || $urandom % 2 == 0) ? 0 : 1 + $urandom % 6;
+    end_delay = (mode != 0 || $urandom % 2 == 0) ? 0 : 1 + $urandom % 6;
     position  = 0;
     expect_chunk(stream, dest, length, written, error_code);
     chunks_started++;
@@ -416,6 +419,8 @@ module dce_egress_fifo_tb;
       ready_phase <= (ready_phase + 1) % 4;
       if (mode == 1) begin
         eg_ready <= (ready_phase == 3);
+      end else if (mode == 2) begin
+        eg_ready <= 1'b1;
       end else begin
         eg_ready <= ($urandom % 3 != 0);
       end
@@ -525,8 +530,8 @@ module dce_egress_fifo_tb;
     void'($urandom(seed));
     pcie_phase      = real'($urandom % 2000) / 1000.0;
     ready_offset    = $urandom % 4;
-    chunk_limit     = (mode == 1) ? 40 : 3000;
-    reset_count     = (mode == 1) ? 0 : 12;
+    chunk_limit     = (mode != 0) ? 40 : 3000;
+    reset_count     = (mode != 0) ? 0 : 12;
     warmup_end      = 200ns;
     reset_request_n = 1'b0;
     #(10.0 + pcie_phase);
@@ -557,8 +562,8 @@ module dce_egress_fifo_tb;
     $display("  longest round trip of an entry: %.1f ns", round_trip_max);
     $display("  cycles waiting for the FIFO: %0d in all, %0d of %0d after warm-up",
              wait_cycles, wait_cycles_steady, word_cycles_steady);
-    if (mode == 1 && wait_cycles_steady != 0) begin
-      $error("the FIFO made the writer wait in steady state");
+    if (mode != 0 && wait_cycles_steady != 0) begin
+      $error("the writer waited in steady state");
       errors++;
     end
     if (errors == 0) begin
