@@ -16,7 +16,10 @@ pass worked failing cases through the plan, and each finding below was shown
 with such a case. A second round of cases on the plan followed (R15 to R19),
 and a third, on the leaf gates of the top for release 1.1, was given the
 requirements and the specification's section on those gates (R20 to R29).
-R30 came from the first layout of those gates. The table gives each
+R30 came from the first layout of those gates. A fourth pass was given the
+requirements and the specification with a change of the egress FIFO's held
+line tried in run 118 (R31 and R32), and the change was not adopted. The
+table gives each
 finding's case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), unit benches by their file under tb/unit, and layout runs by
@@ -159,8 +162,10 @@ their record under runs/.
        specification.
      - test=workload (throughput and no idle egress cycle in the window);
        tb/unit/dce_egress_fifo_tb.sv. Under 9 of 13 other write orders the
-       window holds one idle egress cycle (make bench-orders, run 116), a
-       listed miss whose cause was not fully traced
+       window holds one idle egress cycle (make bench-orders, runs 116 and
+       118), a listed miss. Its causes are a chunk's marked line that
+       reaches the FIFO off its beat and the copy engine's input wait at a
+       stream switch (specification, section 2.8)
    * - R15
      - A cap on the write-behind queue does not bound a write's age: at depth
        48, word 1000 waits behind reads of macro 0 and a match at offset 56
@@ -291,3 +296,25 @@ their record under runs/.
      - medium
      - The select is held at zero while the channel's data_valid is low.
      - runs/112 (idle logic 0.03 mW); make equiv-units; test=workload
+   * - R31
+     - With every held line waiting two cycles, a line written on its beat
+       reaches its egress turn 2 ns earlier than it must, not 4 ns. Under
+       the workload's own write order the copy engine of channel 3 waits
+       four cycles at a stream switch at 2,817.8 ns, its next line is
+       written at 2,829.8 ns and misses its turn at 2,834.1 ns, so the
+       window reads 31.973 bytes a core cycle.
+     - high
+     - The change was withdrawn; the release RTL keeps its held-line rule.
+       The input wait at a stream switch stays a listed weakness.
+     - runs/118; make bench-orders
+   * - R32
+     - With every held line waiting two cycles, a chunk whose last line
+       holds one or two words stalls the writer: the line before it is
+       still waiting, so the last line cannot move into the held register
+       (78 wait cycles over 40 chunks of 4,104 bytes).
+     - medium
+     - The change was withdrawn, so a chunk end still costs the writer no
+       cycle.
+     - tb/unit/dce_egress_fifo_tb.sv, mode 2 (full rate, last lines of
+       one to eight words; make bench-units), which fails on the change
+       with 15 wait cycles; runs/118

@@ -446,13 +446,15 @@ Item                               Figure                           Run
 top's own idle power               17.74% of full load against      112, 113
                                    release 1.1's 15% (1.0: 52.05%);
                                    the engine 2.94% against 15%
-egress throughput                  one clk_pcie cycle without a     116
-                                   write, once or twice a run after
+egress throughput                  one clk_pcie cycle without a     116,
+                                   write, once or twice a run after 118
                                    start-up, at times that follow
                                    the write order; the workload's
                                    window reads 31.973 to 31.976
                                    bytes a core cycle under 9 of 13
-                                   other orders (release 1.0 alike)
+                                   other orders (release 1.0
+                                   alike); causes in the
+                                   specification, section 2.8
 gate-level bench in Verilator      test=workload fails on the top's 114,
                                    netlists, which get another      116
                                    write order there; the simulator

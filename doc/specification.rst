@@ -355,13 +355,18 @@ place, and no writer wait at full rate, so the round trip has no margin left
 beyond the cycle-exact sum above.
 
 The four channels together fill exactly one line a clk_pcie cycle, the
-egress rate, so the egress has no spare cycle. When a channel's line falls
-due out of turn, an egress cycle can find no line, and the cycle is not made
-up. In the workload this happens once or twice a run after start-up, at
-times that follow the write order. In the case that was traced, every copy
-engine ran at full rate and the late channel had just ended a chunk
-(run 116). Under 9 of 13 other write orders, the workload's throughput
-window reads 31.973 to 31.976 bytes a core cycle instead of 32.000.
+egress rate, so the egress has no spare cycle, and an egress cycle that finds
+no line is not made up. The only slack is the lines that start-up left
+waiting. Two events take it (run 118). The line that holds a chunk's end
+waits two more cycles for the CRC, so it reaches the FIFO off the channel's
+8-cycle beat. At a switch between a channel's two streams the parser reads
+through the new stream's buffered line in about four cycles, and that
+stream's next line arrives about ten cycles after it was taken, so a copy
+engine with less of the old chunk left than that waits three to six cycles.
+The workload's own write order passes, but under 9 of 13 other write orders
+the throughput window reads 31.973 to 31.976 bytes a core cycle. Removing
+the second event needs another buffered input line for each stream, which
+the partition's locked outline does not hold.
 
 2.9 Sizing
 ----------

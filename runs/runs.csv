@@ -59,3 +59,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 116-gatesim-stimulus,dce_top,gatesim,,,,,,
 117-release-1.1,dce_channel,release,0.0385,0.0,0.0089,,0,7802.1
 117-release-1.1,dce_top,release,0.0643,0.0,0.0159,,0,4496.9
+118-egress-cycle-causes,dce_top,bench,,,,,,

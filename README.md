@@ -36,7 +36,7 @@ one generator per thread. The gated netlist orders the bench's drivers
 differently from the RTL's build, so the netlist gets another write order.
 Under it the egress misses one clk_pcie cycle in the throughput window, as
 the RTL of 1.0 and of 1.1 does under 9 of 13 other write orders (`make
-bench-orders`). The power and drop checks take their activity from that
+bench-orders`, runs 116 and 118). The power and drop checks take their activity from that
 run. The simulator draws per process, and there every bench test passes on
 both netlists (`make gatesim-top`). The project's power and drop scripts
 stand in (`make power`, `make ir-top`). signoff/pending lists the three
@@ -46,7 +46,10 @@ The figures below are those of the release run (run 117) unless another
 run is named. Its layouts are built by the flow of commit 2e7e1da from the
 RTL of commit 1afd0c6, where the RTL is frozen again, and came out byte for
 byte as those of runs 101 and 112. Commits after cec61df change records,
-documents and the bench-orders target only, and none changes a layout.
+documents, the unit benches and the bench targets only, and none changes a
+layout.
+Run 118 traced the missed cycle to its two causes and tried six changes of
+the RTL in scratch copies. None removes it, and none was adopted.
 
 Release 1.0 is commit 4acfd70 (tag v1.0), which passed the release run at
 both levels (runs/100). It stays buildable: `git checkout 4acfd70`, then
@@ -84,7 +87,7 @@ The targets and the measured results are listed below.
 | Top's own cells idle at most 15% of their full load (release 1.1) | 17.74%: 1.893 mW idle of 10.671 mW (1.0: 52.05%, 6.357 of 12.213 mW) | missed, listed | runs/112, runs/113, runs/117 |
 | Engine idle below 1.0's 8.21%, and at most 15% (specification) | 2.94%: 2.384 mW of 81.183 mW (one partition 0.123 of 17.628 mW) | met | runs/117 |
 | Top's own full load at most 2% above 1.0's | 10.671 mW against 12.213 mW (-12.6%) | met | runs/117 |
-| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window; 31.973 to 31.976 under 9 of 13 other write orders (one isolated egress cycle, release 1.0 alike) | met for the bench's write order, missed under others (listed) | bench `test=workload`, runs/112; `make bench-orders`, runs/116 |
+| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window; 31.973 to 31.976 under 9 of 13 other write orders (one isolated egress cycle, release 1.0 alike) | met for the bench's write order, missed under others (listed) | bench `test=workload`, runs/112; `make bench-orders`, runs/116, runs/118 |
 | Whole sign-off, partition, both modes | SIGNOFF PASS, 29 checks in the release run: setup +38.5 ps at SS, hold +8.9 ps | met | runs/117 |
 | Whole sign-off, top, both modes | SIGNOFF FAIL, 28 checks passed in the release run; gatesim, power and ir fail on the egress's missed cycle under Verilator's write order (listed); setup +64.3 ps at SS, hold +15.9 ps | missed, listed | runs/117, runs/116 |
 | Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.78% / 99.69%, branches 99.30% / 99.34% | met | runs/117 |
@@ -118,7 +121,13 @@ egress misses an isolated clk_pcie cycle once or twice a run, at times that
 follow the write order; the four channels produce exactly the egress rate,
 so the cycle is not made up. The workload's window misses none under the
 bench's own write order and one under 9 of 13 other orders (`make
-bench-orders`, which fails), on the RTL of 1.0 and 1.1 alike (run 116). The
+bench-orders`, which fails), on the RTL of 1.0 and 1.1 alike. Two events
+cause it (run 118): a chunk's last line reaches its FIFO two cycles off the
+channel's beat while it waits for the CRC, and at a switch between a
+channel's streams the copy engine waits three to six cycles for the new
+stream's second input line. The second needs another buffered input line
+for each stream, about 1,030 flops a channel, and the partition's locked
+die-area goal is 3 um2 above its outline. The
 mutant score of the top meets its bar with little or no margin. The func
 views still bound scan_out's functional path by construction (scan_out[10]
 misses its 1,000 ps bound by 139.3 ps, since the arc holds the insertion).
@@ -159,5 +168,6 @@ levels (GDS, netlist, LEF, Liberty and SPEF at each corner, the constraints
 of both modes, their standalone copies and the trunk report) in
 build/handoff, `make bench-duty` counts the edges that every clock gate
 passes in the idle and workload runs, `make bench-orders` runs the workload
-under 13 other write orders (a listed miss), and `make pictures` draws the
+under 13 other write orders (a listed miss), `make bench-units` runs every
+unit bench under tb/unit, and `make pictures` draws the
 layouts.
