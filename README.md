@@ -30,17 +30,20 @@ gatesim, power and ir failed, and every one of the project's own scripts
 passes. Only SIGNOFF PASS is signed off, so release 1.1 is not signed off at
 the top, and the target reports 'not signed off: dce_top'.
 
-The top's three failures have one cause (run 116). Sign-off runs the bench
-on the netlists in Verilator, which draws the bench's random numbers from
-one generator per thread. The gated netlist orders the bench's drivers
-differently from the RTL's build, so the netlist gets another write order.
-Under it the egress misses one clk_pcie cycle in the throughput window, as
-the RTL of 1.0 and of 1.1 does under 9 of 13 other write orders (`make
-bench-orders`, runs 116 and 118). The power and drop checks take their activity from that
-run. The simulator draws per process, and there every bench test passes on
-both netlists (`make gatesim-top`). The project's power and drop scripts
-stand in (`make power`, `make ir-top`). signoff/pending lists the three
-items and the top's idle target.
+The top's three failures have one cause. Sign-off runs each bench test on
+both netlists from three random starts and from all ones, which reseed the
+bench's random numbers, and in Verilator the gated netlist also orders the
+bench's drivers differently from the RTL (run 116). So the netlists meet
+other write orders than the RTL, and under each of them the egress misses
+one clk_pcie cycle in the throughput window. The RTL of 1.0 and of 1.1 does
+the same under 9 of 13 other write orders (`make bench-orders`). Run 118
+traced the missed cycle to two causes in the design (see Known weaknesses
+below) and tried six changes of the RTL in scratch copies; none removes it,
+and none was adopted. The power and drop checks take their activity from
+the failing run. In the simulator, with the bench's own seed, every bench
+test passes on both netlists (`make gatesim-top`), and the project's power
+and drop scripts stand in (`make power`, `make ir-top`). signoff/pending
+lists the three items and the top's idle target.
 
 The figures below are those of the release run (run 117) unless another
 run is named. Its layouts are built by the flow of commit 2e7e1da from the
@@ -48,8 +51,6 @@ RTL of commit 1afd0c6, where the RTL is frozen again, and came out byte for
 byte as those of runs 101 and 112. Commits after cec61df change records,
 documents, the unit benches and the bench targets only, and none changes a
 layout.
-Run 118 traced the missed cycle to its two causes and tried six changes of
-the RTL in scratch copies. None removes it, and none was adopted.
 
 Release 1.0 is commit 4acfd70 (tag v1.0), which passed the release run at
 both levels (runs/100). It stays buildable: `git checkout 4acfd70`, then
