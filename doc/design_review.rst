@@ -165,7 +165,9 @@ their record under runs/.
        window holds one idle egress cycle (make bench-orders, runs 116 and
        118), a listed miss. Its causes are a chunk's marked line that
        reaches the FIFO off its beat and the copy engine's input wait at a
-       stream switch (specification, section 2.8)
+       stream switch (specification, section 2.8). A trial that removes
+       both needs 4.2% more partition cells than the locked outline holds
+       (run 118)
    * - R15
      - A cap on the write-behind queue does not bound a write's age: at depth
        48, word 1000 waits behind reads of macro 0 and a match at offset 56

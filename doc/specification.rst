@@ -364,9 +364,11 @@ through the new stream's buffered line in about four cycles, and that
 stream's next line arrives about ten cycles after it was taken, so a copy
 engine with less of the old chunk left than that waits three to six cycles.
 The workload's own write order passes, but under 9 of 13 other write orders
-the throughput window reads 31.973 to 31.976 bytes a core cycle. Removing
-the second event needs another buffered input line for each stream, which
-the partition's locked outline does not hold.
+the throughput window reads 31.973 to 31.976 bytes a core cycle. A second
+buffered input line for each stream, with every held line waiting the same
+two cycles, removed the miss under every write order and seed that was
+tried, but adds 4.2% to the partition's cells, which its locked outline
+does not hold.
 
 2.9 Sizing
 ----------

@@ -17,8 +17,8 @@ channel's copy-engine handshake, held-line register and FIFO write at every
 clk_core edge, and the egress's eg_valid, eg_ready and m_axi_awvalid at every
 clk_pcie edge. The workload ran under its own write order and under 19
 others (``make bench-orders``; 13 draw times, each with a window of its own),
-and the same was done for six changes of the RTL in scratch copies. None of them is adopted, and
-the layouts are not changed.
+and the same was done for eight changes of the RTL in scratch copies. None of them is adopted,
+and the layouts are not changed.
 
 2. Two causes
 =============
@@ -83,6 +83,8 @@ the above, dispatch prefers the stream taken last    7 of 13     fail        not
 the above, new stream first once after a switch      3 of 13     fail        not run
 two-cycle wait and the egress grant of run 116       7 of 13     pass        pass
 the above, dispatch readiness not registered         6 of 13     fail        pass
+a second input line for each stream                  1 of 13     pass        pass
+the same with the two-cycle wait                     0 of 13     pass        pass
 ==================================================== =========== =========== ===========
 
 The two-cycle wait removes the first cause, but it delays every line by two
@@ -91,6 +93,24 @@ The bench's own order and the draw at 600 ns, which passed, then fail on
 the second cause, and so does the workload in the simulator. The dispatch
 changes shorten the switch by at most one cycle, and every variant still
 loses 2 to 6 copy-engine cycles in most windows.
+
+The last two rows give the channel's input buffer a second line for each
+stream, so that the line after the one taken at a switch is already there.
+Dispatch may then send a stream a line while one waits, counts the line in
+flight against the lines landed, and reads the next line of the stream that
+it has just finished. With the input lines alone one order still fails on
+the first cause. With the two-cycle wait as well, every window of the 13
+orders passes, the workload passes in the simulator under each of seeds 1
+to 30 (the release RTL fails under 8 of them), and every bench run passes
+in Verilator and in the simulator, at depths 40 and 64 too. Synthesis
+counts 44,346 cells against 43,172, with 1,038 more registers, in
+9,759.6 um2 against 9,367.5 um2 (4.2% more). By the outline script's rule
+the die grows from 20,057 um2 to 21,031 um2 at 53%, against the locked
+goal of 20,060 um2. Kept in the outline of the freeze, the partition's
+starting utilisation is 55.4%, outside the floorplan check's 53% +/- 2%.
+A placement in that outline, stopped before the clock tree, reads
+-188.7 ps on clk_core (release: +19.6 ps), at the channel's idle register
+and on parser paths (-60 to -78 ps); it was not examined further.
 
 The two-cycle wait was also given, with the requirements and the
 specification, to a review pass that had no part in it. It found the
@@ -112,18 +132,24 @@ order as it is, so ``make bench-orders`` keeps its 13 times.
 ==========
 
 - Removing the miss needs both causes gone: every line on its beat (the
-  two-cycle wait) and no input wait at a stream switch. The second needs
-  more input ahead of the parser in the channel, such as a second buffered
-  line for each stream (about 1,030 flops a channel), so that the new
-  stream's next line is already there when the parser switches.
+  two-cycle wait) and no input wait at a stream switch (a second input line
+  for each stream). Together they remove it under every order and seed
+  that was run, in both simulators.
 - The partition's outline follows its cell area (7,345 um2 in the
   floorplan's count), and its die-area goal (20,060 um2) stands 3 um2 above
   the present outline (20,057 um2). By the outline script's rule, 10 um2
   more of cells widens the core by one site and takes the die to
-  20,067 um2. A second line for each stream cannot be added within the
-  locked goal, and none of the trials was adopted.
+  20,067 um2. The second input lines cannot be added within the locked
+  goal or within the utilisation check, and none of the trials was
+  adopted. Adopting them needs the partition's outline to grow to about
+  21,030 um2 (and the top's with it), or a starting utilisation of 55.4%.
+  The held-line register cannot be given up to pay for them: by the
+  round-trip sum of section 2.8 of the specification (reasoned, not
+  simulated), each FIFO entry would then be taken from the line's
+  completion, two cycles before today's FIFO write, and come back free
+  later than the 16 ns that a line every 8 ns allows.
 - The miss stays listed, with the causes above, in signoff/pending, the
   README and the specification (section 2.8). ``make bench-orders`` now runs
   13 write orders and fails under 9 of them, as before.
-- Not done: a change of the channel's input buffering, a layout of any
-  variant, and a sign-off run.
+- Not done: a change of the channel's input buffering in the project, a
+  routed layout of any variant, and a sign-off run.

@@ -38,8 +38,9 @@ other write orders than the RTL, and under each of them the egress misses
 one clk_pcie cycle in the throughput window. The RTL of 1.0 and of 1.1 does
 the same under 9 of 13 other write orders (`make bench-orders`). Run 118
 traced the missed cycle to two causes in the design (see Known weaknesses
-below) and tried six changes of the RTL in scratch copies; none removes it,
-and none was adopted. The power and drop checks take their activity from
+below) and tried eight changes of the RTL in scratch copies. The one that
+removes it needs more partition area than the locked outline holds, and
+none was adopted. The power and drop checks take their activity from
 the failing run. In the simulator, with the bench's own seed, every bench
 test passes on both netlists (`make gatesim-top`), and the project's power
 and drop scripts stand in (`make power`, `make ir-top`). signoff/pending
@@ -126,9 +127,11 @@ bench-orders`, which fails), on the RTL of 1.0 and 1.1 alike. Two events
 cause it (run 118): a chunk's last line reaches its FIFO two cycles off the
 channel's beat while it waits for the CRC, and at a switch between a
 channel's streams the copy engine waits three to six cycles for the new
-stream's second input line. The second needs another buffered input line
-for each stream, about 1,030 flops a channel, and the partition's locked
-die-area goal is 3 um2 above its outline. The
+stream's second input line. A trial with a second input line for each
+stream and a two-cycle wait for every held line removed the miss under all
+13 orders and 30 simulator seeds, but adds 4.2% to the partition's cells,
+and the partition's locked die-area goal is 3 um2 above its outline, so it
+was not adopted. The
 mutant score of the top meets its bar with little or no margin. The func
 views still bound scan_out's functional path by construction (scan_out[10]
 misses its 1,000 ps bound by 139.3 ps, since the arc holds the insertion).
