@@ -452,7 +452,8 @@ egress throughput                  one clk_pcie cycle without a     116,
                                    the write order; the workload's
                                    window reads 31.973 to 31.976
                                    bytes a core cycle under 9 of 13
-                                   other orders (release 1.0
+                                   other orders and 8 of 30
+                                   simulator seeds (release 1.0
                                    alike); causes in the
                                    specification, section 2.8
 gate-level bench in Verilator      test=workload fails on the top's 114,

@@ -363,8 +363,9 @@ waits two more cycles for the CRC, so it reaches the FIFO off the channel's
 through the new stream's buffered line in about four cycles, and that
 stream's next line arrives about ten cycles after it was taken, so a copy
 engine with less of the old chunk left than that waits three to six cycles.
-The workload's own write order passes, but under 9 of 13 other write orders
-the throughput window reads 31.973 to 31.976 bytes a core cycle. A second
+The workload's own write order passes, but under 9 of 13 other write orders,
+and under 8 of 30 seeds in the simulator, the throughput window reads
+31.973 to 31.976 bytes a core cycle. A second
 buffered input line for each stream, with every held line waiting the same
 two cycles, removed the miss under every write order and seed that was
 tried, but adds 4.2% to the partition's cells, which its locked outline

@@ -149,7 +149,10 @@ order as it is, so ``make bench-orders`` keeps its 13 times.
   completion, two cycles before today's FIFO write, and come back free
   later than the 16 ns that a line every 8 ns allows.
 - The miss stays listed, with the causes above, in signoff/pending, the
-  README and the specification (section 2.8). ``make bench-orders`` now runs
-  13 write orders and fails under 9 of them, as before.
+  README and the specification (section 2.8). ``make bench-orders`` fails
+  under 9 of its 13 write orders, as before. The new ``make bench-seeds``
+  runs the workload in the simulator under seeds 1 to 30 and fails under 8
+  of them (5, 6, 13, 14, 16, 17, 26 and 29), with the RTL of release 1.0
+  (4acfd70) and of 1.1 alike.
 - Not done: a change of the channel's input buffering in the project, a
   routed layout of any variant, and a sign-off run.

@@ -36,7 +36,8 @@ bench's random numbers, and in Verilator the gated netlist also orders the
 bench's drivers differently from the RTL (run 116). So the netlists meet
 other write orders than the RTL, and under each of them the egress misses
 one clk_pcie cycle in the throughput window. The RTL of 1.0 and of 1.1 does
-the same under 9 of 13 other write orders (`make bench-orders`). Run 118
+the same under 9 of 13 other write orders (`make bench-orders`) and under
+8 of 30 seeds in the simulator (`make bench-seeds`). Run 118
 traced the missed cycle to two causes in the design (see Known weaknesses
 below) and tried eight changes of the RTL in scratch copies. The one that
 removes it needs more partition area than the locked outline holds, and
@@ -172,6 +173,7 @@ levels (GDS, netlist, LEF, Liberty and SPEF at each corner, the constraints
 of both modes, their standalone copies and the trunk report) in
 build/handoff, `make bench-duty` counts the edges that every clock gate
 passes in the idle and workload runs, `make bench-orders` runs the workload
-under 13 other write orders (a listed miss), `make bench-units` runs every
+under 13 other write orders and `make bench-seeds` under 30 seeds in the
+simulator (both listed misses), `make bench-units` runs every
 unit bench under tb/unit, and `make pictures` draws the
 layouts.
