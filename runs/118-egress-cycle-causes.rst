@@ -17,7 +17,7 @@ channel's copy-engine handshake, held-line register and FIFO write at every
 clk_core edge, and the egress's eg_valid, eg_ready and m_axi_awvalid at every
 clk_pcie edge. The workload ran under its own write order and under 19
 others (``make bench-orders``; 13 draw times, each with a window of its own),
-and the same was done for eight changes of the RTL in scratch copies. None of them is adopted,
+and the same was done for nine changes of the RTL in scratch copies. None of them is adopted,
 and the layouts are not changed.
 
 2. Two causes
@@ -85,6 +85,7 @@ two-cycle wait and the egress grant of run 116       7 of 13     pass        pas
 the above, dispatch readiness not registered         6 of 13     fail        pass
 a second input line for each stream                  1 of 13     pass        pass
 the same with the two-cycle wait                     0 of 13     pass        pass
+one spare input line a channel, with the wait        1 of 13     pass        pass
 ==================================================== =========== =========== ===========
 
 The two-cycle wait removes the first cause, but it delays every line by two
@@ -111,6 +112,14 @@ starting utilisation is 55.4%, outside the floorplan check's 53% +/- 2%.
 A placement in that outline, stopped before the clock tree, reads
 -188.7 ps on clk_core (release: +19.6 ps), at the channel's idle register
 and on parser paths (-60 to -78 ps); it was not examined further.
+
+The last row shares one spare line between a channel's two streams: each
+stream keeps a head line that the parser reads, the spare takes a stream's
+next line while its head is full, and it moves into the head when the head
+is taken. Dispatch lets only one stream hold two lines. It costs half as
+much (9,628.0 um2 in synthesis, 2.8% more, about 54.5% in the freeze's
+outline before placement buffers), but the window still misses a cycle
+under 1 of the 13 orders and under 3 of the 30 seeds (9, 19 and 21).
 
 The two-cycle wait was also given, with the requirements and the
 specification, to a review pass that had no part in it. It found the

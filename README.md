@@ -39,7 +39,7 @@ one clk_pcie cycle in the throughput window. The RTL of 1.0 and of 1.1 does
 the same under 9 of 13 other write orders (`make bench-orders`) and under
 8 of 30 seeds in the simulator (`make bench-seeds`). Run 118
 traced the missed cycle to two causes in the design (see Known weaknesses
-below) and tried eight changes of the RTL in scratch copies. The one that
+below) and tried nine changes of the RTL in scratch copies. The one that
 removes it needs more partition area than the locked outline holds, and
 none was adopted. The power and drop checks take their activity from
 the failing run. In the simulator, with the bench's own seed, every bench
