@@ -109,9 +109,14 @@ counts 44,346 cells against 43,172, with 1,038 more registers, in
 the die grows from 20,057 um2 to 21,031 um2 at 53%, against the locked
 goal of 20,060 um2. Kept in the outline of the freeze, the partition's
 starting utilisation is 55.4%, outside the floorplan check's 53% +/- 2%.
-A placement in that outline, stopped before the clock tree, reads
--188.7 ps on clk_core (release: +19.6 ps), at the channel's idle register
-and on parser paths (-60 to -78 ps); it was not examined further.
+The partition was laid out with this change in scratch, in the outline
+that the script draws at 53% (core 100.82 x 201.69 um). The flow's routed
+report gives +34.2 ps on clk_core and +217.7 ps on clk_pcie (release:
++28.0 ps and +286.2 ps). Its placement report read -136.9 ps, on the
+channel's idle register, which the clock tree stage resolved (+28.1 ps).
+A placement in the freeze's outline at 55.4%, stopped before the clock
+tree, read -188.7 ps on the same register and -60 to -78 ps on parser
+paths. Neither trial went to sign-off.
 
 The last row shares one spare line between a channel's two streams: each
 stream keeps a head line that the parser reads, the spare takes a stream's
@@ -164,4 +169,5 @@ order as it is, so ``make bench-orders`` keeps its 13 times.
   of them (5, 6, 13, 14, 16, 17, 26 and 29), with the RTL of release 1.0
   (4acfd70) and of 1.1 alike.
 - Not done: a change of the channel's input buffering in the project, a
-  routed layout of any variant, and a sign-off run.
+  layout of the top with a larger partition, and a sign-off run of any
+  variant.
