@@ -15,10 +15,10 @@ one case. Here the workload was run on the RTL of commit a7b0f9e in
 Verilator, with a trace module bound into the bench in a scratch build: each
 channel's copy-engine handshake, held-line register and FIFO write at every
 clk_core edge, and the egress's eg_valid, eg_ready and m_axi_awvalid at every
-clk_pcie edge. The workload ran under its own write order and under 19
-others (``make bench-orders``; 13 draw times, each with a window of its own),
-and the same was done for nine changes of the RTL in scratch copies. None of them is adopted,
-and the layouts are not changed.
+clk_pcie edge. The workload ran under its own write order and under the 13
+others of ``make bench-orders``, and the same was done for nine changes of
+the RTL in scratch copies. None of them is adopted, and the layouts are not
+changed.
 
 2. Two causes
 =============
@@ -37,9 +37,9 @@ runs whose gap falls at 4,116 ns (draws at 30 to 77 ns) are of this kind.
 
 **The copy engine waits for input at a stream switch.** Under the draw at
 333 ns the parser of channel 3 finishes a chunk of stream 7 at 2,788 ns and
-takes stream 6's buffered line at 2,789 ns, which dispatch had delivered while
-stream 7 was active. It reads the header and the
-first sequence from that line within four cycles. Dispatch has just started
+takes stream 6's buffered line at 2,789 ns, which dispatch had delivered
+while stream 7 was active. It reads the header and the first sequence from
+that line within four cycles. Dispatch has just started
 a line of stream 7, whose buffer had emptied, so stream 6's next line starts
 at 2,792 ns and is complete in the channel at 2,799 ns. The copy engine
 finishes stream 7's chunk and the first sequence of stream 6 at 2,800 ns and
@@ -92,10 +92,11 @@ The two-cycle wait removes the first cause, but it delays every line by two
 cycles, which leaves less room for the input waits of the second cause.
 The bench's own order and the draw at 600 ns, which passed, then fail on
 the second cause, and so does the workload in the simulator. The dispatch
-changes shorten the switch by at most one cycle, and every variant still
-loses 2 to 6 copy-engine cycles in most windows.
+changes shorten the switch by at most one cycle, and each of these
+variants still loses 2 to 6 copy-engine cycles in most windows.
 
-The last two rows give the channel's input buffer a second line for each
+The two rows with a second input line give the channel's input buffer a
+second line for each
 stream, so that the line after the one taken at a switch is already there.
 Dispatch may then send a stream a line while one waits, counts the line in
 flight against the lines landed, and reads the next line of the stream that
@@ -139,8 +140,8 @@ own for this (``+mode=2``: full rate, chunks whose last lines hold one to
 eight words, the egress ready in every cycle), which passes on the release
 RTL with no wait cycle and fails on the change with 15. ``make bench-units``
 builds and runs every unit bench, this mode included, and is part of
-``make bench``. A draw after about 700 ns leaves the write
-order as it is, so ``make bench-orders`` keeps its 13 times.
+``make bench``. A draw after about 700 ns leaves the write order as it is,
+so ``make bench-orders`` keeps its 13 times.
 
 4. Outcome
 ==========
