@@ -95,10 +95,9 @@ the second cause, and so does the workload in the simulator. The dispatch
 changes shorten the switch by at most one cycle, and each of these
 variants still loses 2 to 6 copy-engine cycles in most windows.
 
-The two rows with a second input line give the channel's input buffer a
-second line for each
-stream, so that the line after the one taken at a switch is already there.
-Dispatch may then send a stream a line while one waits, counts the line in
+In the two rows with a second input line, the channel's input buffer holds
+two lines for each stream, so that the line after the one taken at a
+switch is already there. Dispatch may then send a stream a line while one waits, counts the line in
 flight against the lines landed, and reads the next line of the stream that
 it has just finished. With the input lines alone one order still fails on
 the first cause. With the two-cycle wait as well, every window of the 13
