@@ -97,9 +97,9 @@ variants still loses 2 to 6 copy-engine cycles in most windows.
 
 In the two rows with a second input line, the channel's input buffer holds
 two lines for each stream, so that the line after the one taken at a
-switch is already there. Dispatch may then send a stream a line while one waits, counts the line in
-flight against the lines landed, and reads the next line of the stream that
-it has just finished. With the input lines alone one order still fails on
+switch is already there. Dispatch may then send a stream a line while one
+waits, counts the line in flight against the lines landed, and reads the
+next line of the stream that it has just finished. With the input lines alone one order still fails on
 the first cause. With the two-cycle wait as well, every window of the 13
 orders passes, the workload passes in the simulator under each of seeds 1
 to 30 (the release RTL fails under 8 of them), and every bench run passes
