@@ -116,7 +116,10 @@ report gives +34.2 ps on clk_core and +217.7 ps on clk_pcie (release:
 channel's idle register, which the clock tree stage resolved (+28.1 ps).
 A placement in the freeze's outline at 55.4%, stopped before the clock
 tree, read -188.7 ps on the same register and -60 to -78 ps on parser
-paths. Neither trial went to sign-off.
+paths. Neither trial went to sign-off. The top's floorplan drawn around
+the larger partition has a core of 480.87 x 369.90 um (release: 470.77 x
+362.34 um), a die of about 181,570 um2 against the top's locked goal of
+174,240 um2.
 
 The last row shares one spare line between a channel's two streams: each
 stream keeps a head line that the parser reads, the spare takes a stream's
