@@ -121,6 +121,15 @@ the larger partition has a core of 480.87 x 369.90 um (release: 470.77 x
 362.34 um), a die of about 181,570 um2 against the top's locked goal of
 174,240 um2.
 
+A second version of the same change was also run: the parser reads a head
+line that the next line moves into when the head is taken, so no select
+stands in front of the parser, and a held line is written early where the
+next line or a chunk end needs the held register, which removes the stall
+of R32 below. It passes the 13 orders, seeds 1 to 30, the bench's own
+order and the FIFO unit bench in all three modes, in 9,837.2 um2 of
+synthesis (5.0% more). The window unit bench fails on it, since its model
+of the channel holds one line for each stream.
+
 The last row shares one spare line between a channel's two streams: each
 stream keeps a head line that the parser reads, the spare takes a stream's
 next line while its head is full, and it moves into the head when the head
