@@ -18,10 +18,16 @@ and a third, on the leaf gates of the top for release 1.1, was given the
 requirements and the specification's section on those gates (R20 to R29).
 R30 came from the first layout of those gates. A fourth pass was given the
 requirements and the specification with a change of the egress FIFO's held
-line tried in run 118 (R31 and R32), and the change was not adopted. The
-table gives each
-finding's case, its severity, the fix or the reason for none,
-and the test or run that covers it. Bench runs are named by their plusargs
+line tried in run 118 (R31 and R32), and the change was not adopted. A fifth
+pass was given the requirements and the specification with the second input
+line of each stream and the held-line wait with its early write, adopted in
+run 119 (R33 to R36). It also worked, without a failure, a third line sent
+into a full channel, the wrap of the 2-bit taken count, starvation and
+deadlock between a channel's two streams, one or two landed lines at the
+window's edge, a quarter arriving at the take, each reset alone and together
+with a half-filled second line, and the FIFO full for a while. The table
+gives each finding's case, its severity, the fix or the reason for none, and
+the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), unit benches by their file under tb/unit, and layout runs by
 their record under runs/.
 
@@ -320,3 +326,43 @@ their record under runs/.
      - tb/unit/dce_egress_fifo_tb.sv, mode 2 (full rate, last lines of
        one to eight words; make bench-units), which fails on the change
        with 15 wait cycles; runs/118
+   * - R33
+     - The second input line adds at least 1,024 registers to each
+       partition, but the specification kept the sizes of the RTL freeze, so
+       the 53% starting utilisation could not be checked against the locked
+       outline.
+     - high
+     - The sizes and the outline are derived again at the new count
+       (specification 2.9 and 4). The outline exceeds the locked die-area
+       goals of both levels, which signoff/pending lists.
+     - runs/119; the floorplan check in CI
+   * - R34
+     - The text let a marked line leave early with the CRC of another chunk:
+       a chunk of one word right after a chunk end, or a short chunk that
+       completes while the marked line waits for a full FIFO.
+     - low (text)
+     - The specification now states that a marked line is written only once
+       its own CRC is loaded, and that the next chunk's end is resolved only
+       when the held-line register is free. A one-word chunk after a chunk
+       end holds the writer until that CRC is loaded, which costs no
+       throughput since the chunk takes a whole input line.
+     - tb/unit/dce_egress_fifo_tb.sv, mode 0 (chunks of 1 to 2,000 bytes,
+       random eg_ready and resets, every CRC and mark checked)
+   * - R35
+     - A chunk whose output ends k words into its last line takes a whole
+       egress turn for that line, so with the egress saturated its channel
+       loses 8 - k cycles, and the full rate holds only for outputs of whole
+       lines.
+     - medium
+     - None inside the requirements, which fix one egress line a clk_pcie
+       cycle. The specification (2.8) states the condition and the cost, and
+       the bench's workload uses outputs of whole lines.
+     - test=workload (32.000 bytes a core cycle)
+   * - R36
+     - The text did not say that the parser takes only a complete head line;
+       a take with two quarters landed would lose the other two.
+     - low (text)
+     - The specification (2.3) states it, and names the buffer's entries head
+       line and second line.
+     - tb/unit/dce_channel_tb.sv and test=workload check every output
+       byte; a take with quarters missing was not tried as a mutant

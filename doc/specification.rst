@@ -31,8 +31,8 @@ The engine is built at two levels, as listed below.
 ============== ============ =========================== =======================
 Level          Module       Instances                   Planned size
 ============== ============ =========================== =======================
-top            dce_top      1                           19,000 cells, 16 macros
-partition      dce_channel  u_channel0 to u_channel3    43,000 cells, 4 macros
+top            dce_top      1                           20,000 cells, 16 macros
+partition      dce_channel  u_channel0 to u_channel3    46,000 cells, 4 macros
 ============== ============ =========================== =======================
 
 The partition is hardened once and placed four times in the same orientation
@@ -171,6 +171,27 @@ Channel n reads quarter (t + n) mod 4 of its line in cycle t, so no two
 channels read one macro in the same cycle, and the read side carries one line
 a cycle at most, the four channels' full input rate.
 
+A channel holds up to two lines of each of its streams (section 2.3), and
+reports the lines that its parser has taken as a 2-bit count per stream. The
+rules by which dispatch starts a line are listed below. They are judged from
+registers, so a stream's readiness lags its count by one cycle.
+
+=============================== ================================================
+Rule                            Reason
+=============================== ================================================
+a stream is ready when more     the line that the channel is reading is not yet
+lines have landed than the one  released, so it does not count as waiting
+the channel is reading
+a stream is ready when it has   the channel's two buffers of that stream then
+sent at most one line more      have room for the line, counted in flight
+than the channel has taken
+a channel starts its next line  lines follow without a gap; when it is the same
+in the cycle of the last        stream, the line after the one being read is
+quarter                         started
+both streams ready take turns   neither stream of a channel waits for the other
+                                to run dry
+=============================== ================================================
+
 2.2 Channel
 -----------
 
@@ -195,7 +216,20 @@ mask.
 
 The parser has two stages. The step stage holds the open chunk's current line
 and reads a 17-byte view at the byte position of the current line and the
-stream's next line. Each cycle it decides one step, which moves the position
+stream's next line.
+
+The input buffer in front of the parser holds two lines of each stream, a head
+line and a second line. The head line is the stream's next line of the step
+stage's view, and the parser takes it only when all four quarters have landed.
+A quarter goes to the head while the head is not yet complete or is being
+taken, and to the second line otherwise. When the parser takes the head line,
+the second line moves into the head in the same edge, so the parser sees no
+select in front of it. Two lines cover a switch between a
+channel's streams: the parser reads through a line in about four cycles, while
+the stream's next line from dispatch arrives about ten cycles after the take
+(the line in flight, one cycle of readiness lag and 7 cycles of read
+pipeline), so one buffered line left the copy engine waiting 3 to 6 cycles
+(run 118). Each cycle it decides one step, which moves the position
 and the remaining body count, takes the next line when the step crosses a
 line boundary, and sends at most one command and up to 16 literal bytes to the
 write stage. The decision for every literal count is worked out from registers
@@ -328,6 +362,22 @@ chunk is ready two edges after its last word. The line that carries the mark
 waits for it in a held-line register while the assembly goes on with the next
 chunk, so a chunk end costs the writer no cycle.
 
+Every line, marked or not, waits two cycles in the held-line register before
+it is written into the FIFO, so that a channel at full rate writes its FIFO on
+one 8-cycle beat whether or not a chunk ends in the line. A marked line alone
+waiting two cycles put that line off the beat and cost the egress a cycle
+(run 118). A line leaves early, as soon as the FIFO has room, when the
+assembly register is full or a chunk end is pending, because either needs the
+held-line register in the next cycle. A chunk whose last line holds only one
+or two words would otherwise hold the writer (design review R32).
+
+A marked line is written only once its CRC has been loaded beside it, and the
+next chunk's end is resolved only when the held-line register is free, so the
+CRC result that a marked line waits for always belongs to its own chunk. A
+chunk of a single output word right after a chunk end therefore holds the
+writer until the first chunk's CRC is loaded. Such a chunk still takes a whole
+input line, four dispatch cycles, so the hold costs no throughput.
+
 2.8 Egress FIFO round trip
 --------------------------
 
@@ -357,26 +407,28 @@ beyond the cycle-exact sum above.
 The four channels together fill exactly one line a clk_pcie cycle, the
 egress rate, so the egress has no spare cycle, and an egress cycle that finds
 no line is not made up. The only slack is the lines that start-up left
-waiting. Two events take it (run 118). The line that holds a chunk's end
-waits two more cycles for the CRC, so it reaches the FIFO off the channel's
-8-cycle beat. At a switch between a channel's two streams the parser reads
-through the new stream's buffered line in about four cycles, and that
-stream's next line arrives about ten cycles after it was taken, so a copy
-engine with less of the old chunk left than that waits three to six cycles.
-The workload's own write order passes, but under 9 of 13 other write orders,
-and under 8 of 30 seeds in the simulator, the throughput window reads
-31.973 to 31.976 bytes a core cycle. A second
-buffered input line for each stream, with every held line waiting the same
-two cycles, removed the miss under every write order and seed that was
-tried, but adds 4.2% to the partition's cells, which its locked outline
-does not hold.
+waiting. In release 1.1 two events took it: a marked line written off the
+channel's beat, and a copy engine waiting for input at a stream switch. Under
+9 of 13 write orders other than the workload's own, and under 8 of 30
+simulator seeds, the throughput window then read 31.973 to 31.976 bytes a
+core cycle (run 118). The held-line wait of section 2.7 and the second input
+line of section 2.3 remove both events (run 119).
+
+The full rate assumes chunk outputs of whole lines, as in the bench's
+workload. A chunk whose output ends k words into its last line still takes a
+whole egress turn for that line, so with the egress saturated it costs its
+channel 8 - k cycles.
 
 2.9 Sizing
 ----------
 
-The partition is planned at 43,000 cells with 4 history macros and the top at
-19,000 cells of its own logic with 16 reorder macros, 191,000 cells in all
-before layout. These are the synthesized counts at the RTL freeze. The first
+The partition is planned at 46,000 cells with 4 history macros and the top at
+20,000 cells of its own logic with 16 reorder macros, 204,000 cells in all
+before layout. These are the synthesized counts of the RTL frozen again in run
+119 (46,025 and 20,058). The second input line of each stream added 1,034
+registers to the partition and 5.1% to its synthesized area (9,849 um2 with
+the macros, against 9,368 um2 at the previous freeze), and the dispatch rules
+of section 2.1 added 835 cells to the top. The first
 estimates (26,000 and 15,000) left out the kept registers, a sixth of the
 partition's cells, and the width of the history and FIFO paths (run 001), and
 the top's wide buses between ingress, the reorder buffer, dispatch and egress
@@ -898,6 +950,19 @@ The die is a rectangle of 1.3:1 with its long side south. The four partitions
 stand in one row along the north edge, each 2:1 with its long side north and
 south, 12 um or less apart. Their ports are on their south edges and face the
 top's strip, which runs the full width along the south edge.
+
+The outlines follow from the synthesized area at the starting utilisation of
+each level (53% in the partition, 52% at the top) and the aspect ratios
+above, with the taps counted. The partitions stand on a pitch of 112.32 um,
+13 steps of 8.64 um, the least distance on which every layer's tracks and the
+rows repeat. Modulo the 19.968 um period of the top's M9 straps (section 4.4),
+their west edges then fall on four places 7.488, 4.992, 2.496 and 4.992 um
+apart. A VDD and VSS strap pair needs a gap of 5.072 um between partition
+edges, so a partition's east edge may lie at most 2.416 um past its west edge
+in that period, which holds for a die up to 102.25 um wide. The partition's
+area at 53% would make it 103.41 um wide (run 119), so its die is held at
+102.222 um wide, the core's height stays twice the core's width, and the
+starting utilisation rises to the figure in the README's status table.
 
 4.1 Macros
 ----------
