@@ -1,6 +1,6 @@
 // =============================================================================
 // dce_channel_input.sv
-// One line buffer per stream, filled from dispatch quarters
+// Two line buffers per stream, filled from dispatch quarters
 // =============================================================================
 
 module dce_channel_input
@@ -24,13 +24,17 @@ module dce_channel_input
   output logic                    idle
 );
 
-  logic [1:0][3:0] filled;
-  logic [1:0][1:0] taken_count;
-  logic [1:0]      partial;
+  logic [1:0][3:0]           head_filled;
+  logic [1:0][3:0]           next_filled;
+  logic [1:0][LINE_BITS-1:0] next_data;
+  logic [1:0][1:0]           taken_count;
+  logic [1:0]                partial;
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
 
     logic [3:0] arriving;
+    logic       to_next;
+    logic       shift;
 
     always_comb begin
       for (int q = 0; q < 4; q++) begin
@@ -38,11 +42,24 @@ module dce_channel_input
       end
     end
 
+    // A line goes to the next buffer while the head holds a line, and the
+    // next buffer moves into the head when the parser takes the head.
+    assign to_next = (|next_filled[s]) || ((&head_filled[s]) && !line_take[s]);
+    assign shift   = line_take[s] && (|next_filled[s]);
+
     // Quarter data
     for (genvar q = 0; q < 4; q++) begin : g_quarter
       always_ff @(posedge clk) begin
-        if (arriving[q]) begin
+        if (arriving[q] && (!to_next || shift)) begin
           line_data[s][QUARTER_BITS*q +: QUARTER_BITS] <= in_data;
+        end else if (shift) begin
+          line_data[s][QUARTER_BITS*q +: QUARTER_BITS] <= next_data[s][QUARTER_BITS*q +: QUARTER_BITS];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (arriving[q] && to_next && !shift) begin
+          next_data[s][QUARTER_BITS*q +: QUARTER_BITS] <= in_data;
         end
       end
     end
@@ -50,18 +67,29 @@ module dce_channel_input
     // Fill state and lines taken
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        filled[s]      <= 4'h0;
+        head_filled[s] <= 4'h0;
+        next_filled[s] <= 4'h0;
         taken_count[s] <= 2'd0;
       end else begin
-        filled[s] <= (line_take[s] ? 4'h0 : filled[s]) | arriving;
+        if (shift) begin
+          head_filled[s] <= next_filled[s] | arriving;
+          next_filled[s] <= 4'h0;
+        end else if (line_take[s]) begin
+          head_filled[s] <= arriving;
+        end else if (to_next) begin
+          next_filled[s] <= next_filled[s] | arriving;
+        end else begin
+          head_filled[s] <= head_filled[s] | arriving;
+        end
         if (line_take[s]) begin
           taken_count[s] <= taken_count[s] + 2'd1;
         end
       end
     end
 
-    assign line_valid[s] = &filled[s];
-    assign partial[s]    = |filled[s] && !line_valid[s];
+    assign line_valid[s] = &head_filled[s];
+    assign partial[s]    = ((|head_filled[s]) && !(&head_filled[s]))
+                         | ((|next_filled[s]) && !(&next_filled[s]));
 
   end
 

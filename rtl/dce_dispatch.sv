@@ -123,8 +123,11 @@ module dce_dispatch
   // Stream readiness
   // ===========================================================================
 
-  // A stream is ready when a landed line waits and its input buffer in the
-  // channel is empty, which the channel's count of taken lines tells.
+  // A stream is ready when a landed line waits that is not already being read,
+  // and its two input buffers in the channel hold at most one line, which the
+  // channel's count of taken lines tells.
+  logic [NUM_CHANNELS-1:0]     read_valid;
+  logic [NUM_CHANNELS-1:0]     read_local;
   logic [NUM_STREAMS-1:0][1:0] sent;
   logic [NUM_STREAMS-1:0][1:0] taken;
   logic [NUM_STREAMS-1:0]      waiting;
@@ -134,7 +137,8 @@ module dce_dispatch
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
       taken[s]   = ch_in_taken[s/2][2*(s%2) +: 2];
-      waiting[s] = (frontier_bin[s] != release_bin[s]);
+      waiting[s] = (pointer_t'(frontier_bin[s] - release_bin[s])
+                    > ((read_valid[s/2] && read_local[s/2] == 1'(s % 2)) ? pointer_t'(1) : pointer_t'(0)));
     end
   end
 
@@ -143,7 +147,7 @@ module dce_dispatch
       ready <= '0;
     end else begin
       for (int s = 0; s < NUM_STREAMS; s++) begin
-        ready[s] <= waiting[s] & (sent[s] == taken[s]);
+        ready[s] <= waiting[s] & ((sent[s] - taken[s]) < 2'd2);
       end
     end
   end
@@ -153,9 +157,7 @@ module dce_dispatch
   // ===========================================================================
 
   logic [1:0]                   cycle;
-  logic [NUM_CHANNELS-1:0]      read_valid;
   logic [NUM_CHANNELS-1:0][1:0] read_count;
-  logic [NUM_CHANNELS-1:0]      read_local;
   logic [NUM_CHANNELS-1:0]      read_group;
   logic [NUM_CHANNELS-1:0][6:0] read_line_addr;
 
@@ -190,7 +192,8 @@ module dce_dispatch
                         & ch_gate_open[n]
                         & rob_gate_open;
       start_stream[n]   = {2'(n), start_local[n]};
-      start_line[n]     = release_bin[start_stream[n]];
+      start_line[n]     = release_bin[start_stream[n]]
+                        + pointer_t'(line_done[n] && (read_local[n] == start_local[n]));
       next_valid[n]     = start[n] | (read_valid[n] & ~line_done[n]);
       next_group[n]     = start[n] ? start_line[n][0] : read_group[n];
       next_line_addr[n] = start[n] ? {start_stream[n], start_line[n][SLOT_BITS-1:1]}
@@ -613,10 +616,6 @@ module dce_dispatch
     a_gate_on : assert property (@(posedge clk) disable iff (!rst_n)
       ch_in_valid[n] |-> ch_gate_on[n])
       else $error("quarter sent to channel %0d with its gate closed", n);
-
-    a_own_stream : assert property (@(posedge clk) disable iff (!rst_n)
-      (start[n] && line_done[n]) |-> (start_local[n] != read_local[n]))
-      else $error("channel %0d restarted the stream it is releasing", n);
   end
 `endif
 

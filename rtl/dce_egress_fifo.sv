@@ -321,6 +321,24 @@ module dce_egress_fifo
     end
   end
 
+  // Every line waits two cycles here, as a marked line waits for its CRC, so
+  // that a channel at full rate writes its FIFO on one 8-cycle beat and a
+  // chunk end costs the egress no cycle.
+  logic [1:0] held_age;
+  logic       held_aged;
+
+  assign held_aged = (held_age == 2'd2);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      held_age <= 2'd0;
+    end else if (assembly_move || load_empty) begin
+      held_age <= 2'd0;
+    end else if (held_valid && !held_aged) begin
+      held_age <= held_age + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (crc_due) begin
       held_crc <= chunk_crc;
@@ -341,7 +359,9 @@ module dce_egress_fifo
   logic                        write_index;
 
   assign fifo_full   = (write_gray == ~read_gray_core);
-  assign fifo_write  = held_ready && !fifo_full;
+  // A line leaves early where the next line or a chunk end needs the held
+  // register, so a short last line never holds the writer.
+  assign fifo_write  = held_ready && !fifo_full && (held_aged || assembly_full || pending_end);
   assign write_index = write_gray[1] ^ write_gray[0];
 
   always_ff @(posedge clk_core) begin
