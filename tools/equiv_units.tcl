@@ -9,9 +9,13 @@
 # against the same unit of the release commit, read from git at run time,
 # with scan_en held low. The leaf clock gates of the new RTL stand for the
 # enables of their flops (clock_gates: as_enables). Only exit 0 of eqcheck is
-# a pass, and the script fails unless every unit passes.
+# a pass, and the script fails unless every unit passes. EQUIV_UNITS_PATCHES
+# may name patches of functional changes made since the release, which are
+# applied to the release's RTL before the proof, so that the proof covers the
+# clock gates and the stated change together.
 lassign $argv work release rtl_dir
 set units   [lrange $argv 3 end]
+set patches [expr {[info exists env(EQUIV_UNITS_PATCHES)] ? $env(EQUIV_UNITS_PATCHES) : ""}]
 set root    [pwd]
 set rtl_dir [file normalize $rtl_dir]
 
@@ -53,6 +57,12 @@ foreach path [split [exec git ls-tree --name-only $commit rtl/] "\n"] {
   puts -nonewline $channel [exec git show $commit:$path]
   puts $channel ""
   close $channel
+}
+
+foreach patch $patches {
+  if {[catch {exec patch --batch --forward --silent -d $work/release -p1 -i [file normalize $patch]} message]} {
+    fail "patch $patch does not apply to the release RTL: $message"
+  }
 }
 
 proc sources {folder} {
