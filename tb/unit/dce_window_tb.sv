@@ -478,21 +478,26 @@ module dce_window_tb;
   // Channel input buffers
   // ===========================================================================
 
+  // A line still arriving takes one of its stream's places. A line that
+  // overflows is counted as taken once complete, so dispatch goes on after
+  // the error.
+  localparam int BUFFER_LINES = 2;
+
   int                   part_count [NUM_CHANNELS][2];
   int                   part_quarter [NUM_CHANNELS][2];
   logic [LINE_BITS-1:0] part_line [NUM_CHANNELS][2];
-  bit                   full [NUM_CHANNELS][2];
-  int                   take_wait [NUM_CHANNELS][2];
+  int                   held [NUM_CHANNELS][2];
+  int                   take_wait [NUM_CHANNELS][2][BUFFER_LINES];
   logic [1:0]           taken_count [NUM_CHANNELS][2];
   int                   take_delay_max = 12;
+  int                   two_lines_held = 0;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         for (int j = 0; j < 2; j++) begin
           part_count[n][j]  = 0;
-          full[n][j]        = 1'b0;
-          take_wait[n][j]   = 0;
+          held[n][j]        = 0;
           taken_count[n][j] = 2'd0;
         end
       end
@@ -500,16 +505,22 @@ module dce_window_tb;
       int phase;
       phase = -1;
       for (int n = 0; n < NUM_CHANNELS; n++) begin
+
+        // Takes, head first
         for (int j = 0; j < 2; j++) begin
-          if (full[n][j]) begin
-            if (take_wait[n][j] == 0) begin
-              full[n][j] = 1'b0;
-              taken_count[n][j] = taken_count[n][j] + 2'd1;
-            end else begin
-              take_wait[n][j]--;
-            end
+          bit take;
+          take = held[n][j] != 0 && take_wait[n][j][0] == 0;
+          for (int k = 0; k < held[n][j]; k++) begin
+            if (take_wait[n][j][k] != 0) take_wait[n][j][k]--;
+          end
+          if (take) begin
+            for (int k = 1; k < held[n][j]; k++) take_wait[n][j][k-1] = take_wait[n][j][k];
+            held[n][j]--;
+            taken_count[n][j] = taken_count[n][j] + 2'd1;
           end
         end
+
+        // Quarters
         if (ch_in_valid[n]) begin
           int j;
           int q;
@@ -520,7 +531,9 @@ module dce_window_tb;
           if (phase < 0) phase = (q - n + 4) % 4;
           if ((q - n + 4) % 4 != phase) fail("two channels read one macro pair");
           if (!ch_gate_on[n]) fail($sformatf("channel %0d quarter with gate closed", n));
-          if (full[n][j]) fail($sformatf("stream %0d quarter into a full buffer", s));
+          if (held[n][j] == BUFFER_LINES) begin
+            fail($sformatf("stream %0d overflow, quarter with %0d lines held", s, held[n][j]));
+          end
           if (part_count[n][1-j] != 0) fail($sformatf("channel %0d lines interleave", n));
           if (part_count[n][j] != 0 && q != (part_quarter[n][j] + 1) % 4) begin
             fail($sformatf("stream %0d quarter %0d out of rotation", s, q));
@@ -531,8 +544,13 @@ module dce_window_tb;
           if (part_count[n][j] == 4) begin
             check_line(s, part_line[n][j]);
             part_count[n][j] = 0;
-            full[n][j]       = 1'b1;
-            take_wait[n][j]  = $urandom_range(0, take_delay_max);
+            if (held[n][j] == BUFFER_LINES) begin
+              taken_count[n][j] = taken_count[n][j] + 2'd1;
+            end else begin
+              take_wait[n][j][held[n][j]] = $urandom_range(0, take_delay_max);
+              held[n][j]++;
+              if (held[n][j] == 2) two_lines_held++;
+            end
           end
         end else begin
           for (int j = 0; j < 2; j++) begin
@@ -543,7 +561,7 @@ module dce_window_tb;
     end
     for (int n = 0; n < NUM_CHANNELS; n++) begin
       ch_in_taken[n] <= {taken_count[n][1], taken_count[n][0]};
-      ch_idle[n]     <= !full[n][0] && !full[n][1]
+      ch_idle[n]     <= held[n][0] == 0 && held[n][1] == 0
                      && part_count[n][0] == 0 && part_count[n][1] == 0;
     end
   end
@@ -705,7 +723,7 @@ module dce_window_tb;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
       for (int j = 0; j < 2; j++) begin
         part_count[n][j]  = 0;
-        full[n][j]        = 1'b0;
+        held[n][j]        = 0;
         taken_count[n][j] = 2'd0;
       end
     end
@@ -834,6 +852,7 @@ module dce_window_tb;
     $display("lines delivered %0d, credit messages %0d", lines_delivered, credits_taken);
     $display("credit latency %0d to %0d core cycles from the freed step in dispatch",
              latency_min, latency_max);
+    $display("stream buffers held two lines %0d times", two_lines_held);
     if (errors == 0) begin
       $display("PASS dce_window_tb");
     end else begin
