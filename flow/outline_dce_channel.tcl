@@ -17,6 +17,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+
+# A wider die leaves the top's M9 strap pairs no gap between the partitions'
+# edges, so the width is capped there and the utilisation rises instead.
+if {$core_width + 2 * $fp_core_margin > $fp_die_width_max} {
+  set core_width [expr {floor(($fp_die_width_max - 2 * $fp_core_margin) / $site_width) * $site_width}]
+}
 set core_height [expr {ceil($fp_aspect * $core_width / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $fp_core_margin}]
 set die_height  [expr {$core_height + 2 * $fp_core_margin}]

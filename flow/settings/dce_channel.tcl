@@ -16,6 +16,10 @@ set fp_utilisation    0.53
 set fp_aspect         2.0
 set fp_core_margin    1.08
 
+# Widest die whose edges, on the top's partition pitch, leave the top's M9
+# strap pairs a gap (specification 4.4)
+set fp_die_width_max  102.25
+
 # ------------------------------------------------------------------------------
 # History macros
 # ------------------------------------------------------------------------------
