@@ -33,6 +33,19 @@ foreach name $partitions {
   set row_x0 [expr {$row_x0 + $partition_pitch}]
 }
 
+# The channels between partitions carry wires only. A cell placed in one
+# reaches the band below through that channel alone, and run 119's egress
+# cells there overflowed global routing, so each channel gets a soft
+# blockage, which keeps global placement out and leaves the taps in place.
+set core_top [expr {$fp_core_margin + $core_height}]
+for {set gap 1} {$gap < [llength $partitions]} {incr gap} {
+  set gap_x1   [expr {$row_x0 - ([llength $partitions] - $gap) * $partition_pitch}]
+  set gap_x0   [expr {$gap_x1 - $partition_pitch + $partition_w}]
+  set blockage [odb::dbBlockage_create $block [expr {round($gap_x0 * $dbu)}] \
+    [expr {round($partition_y * $dbu)}] [expr {round($gap_x1 * $dbu)}] [expr {round($core_top * $dbu)}]]
+  $blockage setSoft
+}
+
 # ------------------------------------------------------------------------------
 # Reorder macros
 # ------------------------------------------------------------------------------

@@ -44,9 +44,11 @@ proc tied_net {net} {
   return 0
 }
 
+# Timing-driven placement also rebuffers with clock inverters (run 119).
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match INV* $master]}
+  expr {[string match BUF* $master] || [string match INV* $master]
+        || [string match CKINV* $master] || [string match HB* $master]}
 }
 
 # Sinks of a net, looking through buffers and inverters that placement added.
