@@ -345,33 +345,38 @@ proc add_buffer {iterms x y} {
 
 # A group farther than one hop from its driver is reached by a chain of
 # buffers spaced evenly between them.
+proc buffer_groups {groups} {
+  global dbu eco_hop_length touched_nets
+  foreach group $groups {
+    lassign $group net driver_x driver_y members
+    set sum_x 0
+    set sum_y 0
+    set iterms {}
+    foreach member $members {
+      lassign $member iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend iterms $iterm
+    }
+    set group_x [expr {round($sum_x / double([llength $members]))}]
+    set group_y [expr {round($sum_y / double([llength $members]))}]
+    dict set touched_nets [$net getName] 1
+
+    set buffer [add_buffer $iterms $group_x $group_y]
+    set span  [expr {(abs($group_x - $driver_x) + abs($group_y - $driver_y)) / double($dbu)}]
+    set hops  [expr {max(1, int(ceil($span / $eco_hop_length)))}]
+    for {set hop [expr {$hops - 1}]} {$hop >= 1} {incr hop -1} {
+      set x [expr {round($driver_x + ($group_x - $driver_x) * $hop / double($hops))}]
+      set y [expr {round($driver_y + ($group_y - $driver_y) * $hop / double($hops))}]
+      set buffer [add_buffer [list [$buffer findITerm A]] $x $y]
+    }
+  }
+}
+
 set added_insts {}
 set intended {}
 set touched_nets {}
-foreach group $groups {
-  lassign $group net driver_x driver_y members
-  set sum_x 0
-  set sum_y 0
-  set iterms {}
-  foreach member $members {
-    lassign $member iterm x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    lappend iterms $iterm
-  }
-  set group_x [expr {round($sum_x / double([llength $members]))}]
-  set group_y [expr {round($sum_y / double([llength $members]))}]
-  dict set touched_nets [$net getName] 1
-
-  set buffer [add_buffer $iterms $group_x $group_y]
-  set span  [expr {(abs($group_x - $driver_x) + abs($group_y - $driver_y)) / double($dbu)}]
-  set hops  [expr {max(1, int(ceil($span / $eco_hop_length)))}]
-  for {set hop [expr {$hops - 1}]} {$hop >= 1} {incr hop -1} {
-    set x [expr {round($driver_x + ($group_x - $driver_x) * $hop / double($hops))}]
-    set y [expr {round($driver_y + ($group_y - $driver_y) * $hop / double($hops))}]
-    set buffer [add_buffer [list [$buffer findITerm A]] $x $y]
-  }
-}
+buffer_groups $groups
 puts "eco: [llength $added_insts] buffers on [dict size $touched_nets] nets"
 set buffers $added_insts
 foreach inst $resized {
@@ -486,8 +491,29 @@ if {[llength $still]} {
     }
   }
   puts "eco: [llength $resized] drivers sized up in the second round"
-  legalise $resized
-  reroute $resized {} $results/eco_drc.rpt
+
+  # A net that no size mends, such as the first hop from a partition's port
+  # to the first round's buffers, gets a buffer right at its driver.
+  set added_insts {}
+  set intended {}
+  set touched_nets {}
+  foreach net $still {
+    if {[net_worst_slew $net] <= $eco_max_slew} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [driver_point $net] driver_x driver_y
+    add_buffer $loads $driver_x $driver_y
+    dict set touched_nets [$net getName] 1
+  }
+  puts "eco: [llength $added_insts] buffers at drivers in the second round"
+  legalise [concat $resized $added_insts]
+  reroute [concat $resized $added_insts] $touched_nets $results/eco_drc.rpt
   extract
 }
 

@@ -56,6 +56,18 @@ foreach net [$block getNets] {
 route_nets_on_layers $clock_layers [get_nets $clock_nets]
 puts "groute: [llength $clock_nets] other clock nets on $clock_layers"
 
+# Left free, the router took the clk_core trunk up into the wires at the
+# partitions' pins, and the detailed route stepped onto M7 there (run 119).
+set m6  [[ord::get_db_tech] findLayer M6]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] - round($trunk_clear_depth * $dbu)}] \
+      [$box xMax] [$box yMin]
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------

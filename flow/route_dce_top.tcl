@@ -61,36 +61,96 @@ set first      [lindex $grid_x 0]
 set period     [expr {[lindex $grid_x $reserved_every] - $first}]
 set half_width [expr {[$m7 getWidth] / 2}]
 
-set clock_shapes 0
-set reserved_shapes 0
-set clock_on_m7 {}
-set shapes [odb::dbWireShapeItr]
-set shape  [odb::dbShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia] || [$shape getTechLayer] ne $m7} {
+proc reserved_layer_use {} {
+  global block m7 first period half_width clock_boxes
+  set clock_boxes {}
+  set clock_on_m7 {}
+  set reserved_shapes 0
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_shapes
-      dict set clock_on_m7 [$net getName] 1
-    }
-    set track [expr {$first + round((([$shape xMin] + [$shape xMax]) / 2.0 - $first) / $period) * $period}]
-    if {[$shape xMax] > $track - $half_width && [$shape xMin] < $track + $half_width} {
-      incr reserved_shapes
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m7} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        dict incr clock_on_m7 [$net getName]
+        lappend clock_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      set track [expr {$first + round((([$shape xMin] + [$shape xMax]) / 2.0 - $first) / $period) * $period}]
+      if {[$shape xMax] > $track - $half_width && [$shape xMin] < $track + $half_width} {
+        incr reserved_shapes
+      }
     }
   }
+  return [list $clock_on_m7 $reserved_shapes]
 }
+
+lassign [reserved_layer_use] clock_on_m7 reserved_shapes
+
+# Signal nets with wire within this distance of a box, in database units
+proc nets_near {boxes margin} {
+  global block
+  set names {}
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set near 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] > $x0 - $margin && [$shape xMin] < $x1 + $margin
+            && [$shape yMax] > $y0 - $margin && [$shape yMin] < $y1 + $margin} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# The router may still take a few steps of a clock net onto M7 where the
+# wires into the partitions' pins crowd M5 and M6 (run 119). Those clock nets
+# are routed again on their own layers, together with the signal nets around
+# the steps, which then give way, up to three times.
+for {set round 0} {$round < 3 && [dict size $clock_on_m7] && !$reserved_shapes} {incr round} {
+  set near [nets_near $clock_boxes [expr {round(2.0 * [$block getDbUnitsPerMicron])}]]
+  puts "route: clock nets on $reserved_layer routed again with [llength $near] signal nets around them:\
+    [dict keys $clock_on_m7]"
+  global_route -start_incremental
+  foreach name [concat [dict keys $clock_on_m7] $near] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  route_nets_on_layers $trunk_layers [get_nets $trunk_nets]
+  route_nets_on_layers $clock_layers [get_nets $clock_nets]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -end_incremental
+  detailed_route -output_drc $results/route_drc.rpt -verbose 1
+  lassign [reserved_layer_use] clock_on_m7 reserved_shapes
+}
+
+set clock_shapes [tcl::mathop::+ 0 {*}[dict values $clock_on_m7]]
 puts "route: $clock_shapes clock wires on $reserved_layer, $reserved_shapes wires on its reserved tracks"
 if {$clock_shapes} {
   puts "route: clock nets on $reserved_layer: [lrange [dict keys $clock_on_m7] 0 19]"
 }
 if {$clock_shapes || $reserved_shapes} {
+  write_db $results/route_failed.odb
   error "route: wires on $reserved_layer break the reservation"
 }
 

@@ -142,6 +142,10 @@ set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 # The regional gates stand in the rows just below each partition clock pin.
 set trunk_core_depth  7.0
 set trunk_pcie_depth  11.0
+
+# M6 stays free of wires this far below the partitions' south edges, so that
+# the trunks keep to their depth and out of the wires into the partition pins
+set trunk_clear_depth 4.0
 set gate_depth        1.6
 set trunk_layers      M5-M6
 set trunk_buffer      BUFx16f_ASAP7_75t_SL
