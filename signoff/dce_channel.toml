@@ -38,6 +38,17 @@ name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The partition alone, at its ports: ch_idle, the register handshake across
+# resets, rotated quarters and the copy rate from history.
+[[extra_bench]]
+top      = "dce_channel_ports_tb"
+files    = ["tb/unit/dce_channel_ports_tb.sv"]
+plusargs = ["+test=idle", "+test=quarters", "+test=handshake", "+test=throughput"]
+
+# ------------------------------------------------------------------------------
 # Scan and port budgets
 # ------------------------------------------------------------------------------
 
