@@ -167,13 +167,12 @@ their record under runs/.
      - No extra register stage on either pointer path; the cycle sum in the
        specification.
      - test=workload (throughput and no idle egress cycle in the window);
-       tb/unit/dce_egress_fifo_tb.sv. Under 9 of 13 other write orders the
-       window holds one idle egress cycle (make bench-orders, runs 116 and
-       118), a listed miss. Its causes are a chunk's marked line that
-       reaches the FIFO off its beat and the copy engine's input wait at a
-       stream switch (specification, section 2.8). A trial that removes
-       both needs 4.2% more partition cells than the locked outline holds
-       (run 118)
+       tb/unit/dce_egress_fifo_tb.sv; make bench-orders (13 write orders)
+       and make bench-seeds (30 simulator seeds). Releases 1.0 and 1.1 left
+       one idle egress cycle in the window under 9 of the 13 orders (runs
+       116 and 118), from a chunk's marked line that reached the FIFO off
+       its beat and the copy engine's input wait at a stream switch. The
+       held-line wait and the second input line remove both (run 119)
    * - R15
      - A cap on the write-behind queue does not bound a write's age: at depth
        48, word 1000 waits behind reads of macro 0 and a match at offset 56

@@ -327,9 +327,14 @@ following holds:
   has room.
 
 The parser's limit of one sequence a cycle sets the same condition from the
-other side, so the specification's throughput of 8 bytes a cycle holds for
-streams whose sequences yield at least 8 output bytes each. Shorter sequences
-are decoded correctly at a lower rate.
+other side, so the specification's throughput of 8 bytes a cycle needs
+sequences that yield at least 8 output bytes each. Shorter sequences are
+decoded correctly at a lower rate. The conditions above are not met by every
+such stream: in the partition's port bench, a chunk of matches of exactly 8
+bytes at offsets of 80 to 512 with no literals ran at 7.946 bytes a cycle
+(run 119), while matches of 8 to 18 bytes with at most one literal ran at
+8.000, as the workload does. Which of the conditions the first stream
+breaks was not traced.
 
 2.5 History
 -----------
