@@ -20,19 +20,22 @@ the SS corner with the constraints' 5% late derate unless a corner is named.
 1. Outline and pins
 ===================
 
-The outline of each level is taken from its LEF (run 092), as listed below.
+The outline of each level is taken from its layout of run 119, as listed
+below. Release 1.1's outlines were 475.092 x 366.660 um and 100.656 x
+199.260 um.
 
 ================ ====================== ================================
 Level            Size (um)              Placement
 ================ ====================== ================================
-dce_top          475.200 x 366.660      1.30:1, long side south
-dce_channel      100.656 x 199.260      four times, R0, along the north
-                                        edge of the top
+dce_top          482.166 x 372.060      1.30:1, long side south
+dce_channel      102.222 x 202.500      four times, R0, along the north
+                                        edge of the top, 10.10 um apart
 ================ ====================== ================================
 
 The chip places only ``dce_top``. Its ports are grouped by interface below,
 with their count, side and layers from the top's LEF (run 092). Positions
-run from the die's south-west corner.
+run from the die's south-west corner. They were not read again from the
+larger outline of run 119, and move with it.
 
 ================= ===== ===== ====== ======= ================================
 Group             In    Out   Side   Layers  Position (um)
@@ -438,28 +441,31 @@ counted with the handshake bound. The other rows differ by construction:
 Release 1.0 (commit 4acfd70) passes the sign-off command's release run at
 both levels (run 100). Release 1.1 (commit cec61df) passes it at the
 partition and fails it at the top on the egress's missed cycle (runs 116
-and 117). The misses and weaknesses that concern the chip are listed below.
+and 117). Run 119 removes that cycle from the design, with larger outlines
+and a slower clk_core trunk, and is not signed off. The misses and
+weaknesses that concern the chip are listed below.
 
 ================================== ================================ ==========
 Item                               Figure                           Run
 ================================== ================================ ==========
-top's own idle power               17.74% of full load against      112, 113
-                                   release 1.1's 15% (1.0: 52.05%);
-                                   the engine 2.94% against 15%
-egress throughput                  one clk_pcie cycle without a     116,
-                                   write, once or twice a run after 118
-                                   start-up, at times that follow
-                                   the write order; the workload's
-                                   window reads 31.973 to 31.976
-                                   bytes a core cycle under 9 of 13
-                                   other orders and 8 of 30
-                                   simulator seeds (release 1.0
-                                   alike); causes in the
-                                   specification, section 2.8
-gate-level bench in Verilator      test=workload fails on the top's 114,
-                                   netlists, which get another      116
-                                   write order there; the simulator
-                                   runs all 24 bench runs clean
+top's own idle power               17.89% of full load against      112, 113,
+                                   release 1.1's 15% (1.1: 17.74%;  119
+                                   1.0: 52.05%); the engine 2.86%
+                                   against 15%
+egress throughput (releases 1.0    one clk_pcie cycle without a     116,
+and 1.1)                           write under 9 of 13 write orders 118,
+                                   and 8 of 30 simulator seeds;     119
+                                   none since run 119
+outlines                           20,700 um2 and 179,395 um2       119
+                                   against the locked 20,060 and
+                                   174,240 um2
+clk_core trunk (run 119)           gates up to 291.0 ps and ports   119
+                                   up to 322.6 ps at SS against
+                                   260 and 290; 120.0 ps of slew at
+                                   the west node; flat hold -36.1
+                                   ps in shift mode at FF
+copy rate of exact 8-byte matches  7.946 bytes a cycle for a chunk  119
+from history                       of such matches with no literals
 func views, scan_out arcs          read alone at SS, scan_out[10]   114
                                    misses its 1,000 ps bound by
                                    139.3 ps, since the arc holds

@@ -60,3 +60,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 117-release-1.1,dce_channel,release,0.0385,0.0,0.0089,,0,7802.1
 117-release-1.1,dce_top,release,0.0643,0.0,0.0159,,0,4496.9
 118-egress-cycle-causes,dce_top,bench,,,,,,
+119-second-input-line,dce_top,global route,,,,280,,
+119-second-input-line,dce_top,global route,,,,5777,,
+119-second-input-line,dce_channel,signoff,0.0252,0.0,0.0090,,0,8412.5
+119-second-input-line,dce_top,signoff,0.0392,0.0,0.0027,4,0,4307.6

@@ -9,7 +9,7 @@ recent-output register per stream and four history macros per partition), and
 the output goes straight into GPU memory on a 512-bit AXI4 master, one line per
 clk_pcie cycle. The core clock runs at 1.0 GHz.
 
-![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 112, rebuilt byte for byte by the release run 117)](runs/dce_top_routed.png)
+![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 119)](runs/dce_top_routed.png)
 
 The design is specified in doc/: the specification (structure, clocking,
 floorplan and the budgets derived there), the interface (every port, register
@@ -20,43 +20,46 @@ project needs; only its SIGNOFF PASS counts as signed off.
 
 ## Status
 
-Release 1.1 is commit cec61df. It adds clock gates to the top's own logic,
-a clock-path slew limit with its own check and standalone hand-off
-constraints, and removes the partition's last loadless cells. Its release
-run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone with build/
-empty, took 2 hours 34 minutes (run 117). The partition passes (SIGNOFF
-PASS, 29 checks). The top ends SIGNOFF FAIL with 28 checks passed and
-gatesim, power and ir failed, and every one of the project's own scripts
-passes. Only SIGNOFF PASS is signed off, so release 1.1 is not signed off at
-the top, and the target reports 'not signed off: dce_top'.
+Release 1.1 is commit cec61df (release run 117): the partition passed, and
+the top ended SIGNOFF FAIL on gatesim, power and ir, all from one missed
+egress cycle under write orders other than the bench's own. Only SIGNOFF
+PASS is signed off, so release 1.1 is not signed off at the top.
 
-The top's three failures have one cause. Sign-off runs each bench test on
-both netlists from three random starts and from all ones, which reseed the
-bench's random numbers, and in Verilator the gated netlist also orders the
-bench's drivers differently from the RTL (run 116). So the netlists meet
-other write orders than the RTL, and under each of them the egress misses
-one clk_pcie cycle in the throughput window. The RTL of 1.0 and of 1.1 does
-the same under 9 of 13 other write orders (`make bench-orders`) and under
-8 of 30 seeds in the simulator (`make bench-seeds`). Run 118
-traced the missed cycle to two causes in the design (see Known weaknesses
-below) and tried nine changes of the RTL in scratch copies. The one that
-removes it needs more partition area than the locked outline holds, and
-none was adopted. The power and drop checks take their activity from
-the failing run. In the simulator, with the bench's own seed, every bench
-test passes on both netlists (`make gatesim-top`), and the project's power
-and drop scripts stand in (`make power`, `make ir-top`). signoff/pending
-lists the three items and the top's idle target.
+Since then, run 119 removed that missed cycle from the design: each channel
+holds a second input line for each stream, dispatch may send it, and every
+held line waits two cycles before its FIFO write (specification 2.1, 2.3,
+2.7 and 2.8, review R33 to R36). The workload now gives 32.000 bytes a core
+cycle under all 13 write orders of `make bench-orders` and all 30 seeds of
+`make bench-seeds` (release 1.1: 9 and 8 of them failed), and at the top the
+sign-off command's gatesim, power and ir checks pass. The partition grew by
+1,034 registers (5.1% of its synthesized area), so both levels were laid out
+again, and both outlines exceed the die-area goals that were locked at the
+1.0 freeze. signoff/pending lists the two goals with the figures: at the
+specification's starting utilisation the locked outlines no longer hold the
+RTL that meets the throughput.
 
-The figures below are those of the release run (run 117) unless another
-run is named. Its layouts are built by the flow of commit 2e7e1da from the
-RTL of commit 1afd0c6, where the RTL is frozen again, and came out byte for
-byte as those of runs 101 and 112. Commits after cec61df change records,
-documents, the unit benches and the bench targets only, and none changes a
-layout.
+The figures below are from run 119 on the layouts of commit b3eb2d6 (RTL of
+commit fcb8a52), unless another run is named. Those layouts were rebuilt
+byte for byte from a clean clone. The whole runs ended as follows:
 
-Release 1.0 is commit 4acfd70 (tag v1.0), which passed the release run at
-both levels (runs/100). It stays buildable: `git checkout 4acfd70`, then
-`make signoff`.
+- Partition: every check passes but the die-area goal (listed) and, with the
+  locked bench alone, mutants (25 of 30 against 26). The partition's port
+  bench, listed as an extra bench, catches all five survivors (30 of 30),
+  but an extra bench does not count at a release.
+- Top: every check passes but the die-area goal (listed); levels follows the
+  partition's verdict.
+- Own scripts: scan shift, four-state simulation, power, the gate-level
+  bench in the simulator and the top's drop pass. The clock-path slew
+  (120.0 ps against 100 ps), the trunk split (gates up to 291.0 ps against
+  260 ps, partition ports up to 322.6 ps against 290 ps), the regional gates'
+  spread at FF (25.2 ps against 25 ps) and flat hold in shift mode at FF
+  (-36.1 ps) miss, all from a clk_core trunk about 50 ps slower than at
+  release 1.1, whose wide wires now run jogged through the wires into the
+  partitions' pins. signoff/pending lists them.
+
+So main is not signed off and is not a release. Release 1.0 is commit
+4acfd70 (tag v1.0), which passed the release run at both levels (runs/100).
+It stays buildable: `git checkout 4acfd70`, then `make signoff`.
 
 What changed from 1.0 to 1.1:
 
@@ -78,70 +81,89 @@ What changed from 1.0 to 1.1:
   constraints with the sign-off helper's reference pins written out, and
   reads it back without the helper; a chip flow reads that file.
 
-The top's own cells miss release 1.1's 15% idle target at 17.74% after three
-attempts (runs 111 to 113), and signoff/pending lists it. The 522
-synchroniser bits with their leaf trees, the trunks to the regional gates
-and the reorder write clocks alone take 14% of the full load (run 113).
+What changed after 1.1 (run 119):
+
+- RTL: the second input line, dispatch's start rules for it and the
+  two-cycle held-line wait with its early write. `make equiv-units` proves
+  dispatch against 1.0's dispatch with the new start rules applied as a patch
+  (tests/equiv), so that the gates and the stated change are proved together.
+- Benches: the window unit bench models two lines per stream; a port bench
+  of the partition (tb/unit/dce_channel_ports_tb.sv) checks ch_idle, the
+  register handshake across resets, rotated quarters and the copy rate.
+- Flow: the partition's die is held at 102.222 um wide so that the top's M9
+  strap pairs find a gap between partitions; its egress ports stand west and
+  its input ports east of the clock ports; the channels between partitions
+  carry soft placement blockages; M6 stays clear 4 um below the partitions;
+  a clock net that steps onto M7 is routed again; the ECO buffers a
+  port-driven net at its driver.
+
+The top's own cells miss release 1.1's 15% idle target at 17.89% (17.74% at
+release 1.1) after three attempts (runs 111 to 113), and signoff/pending
+lists it. The 522 synchroniser bits with their leaf trees, the trunks to the
+regional gates and the reorder write clocks alone take 14% of the full load
+(run 113).
 
 The targets and the measured results are listed below.
 
 | Target | Measured | Status | Source |
 |---|---|---|---|
-| Top's own cells idle at most 15% of their full load (release 1.1) | 17.74%: 1.893 mW idle of 10.671 mW (1.0: 52.05%, 6.357 of 12.213 mW) | missed, listed | runs/112, runs/113, runs/117 |
-| Engine idle below 1.0's 8.21%, and at most 15% (specification) | 2.94%: 2.384 mW of 81.183 mW (one partition 0.123 of 17.628 mW) | met | runs/117 |
-| Top's own full load at most 2% above 1.0's | 10.671 mW against 12.213 mW (-12.6%) | met | runs/117 |
-| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window; 31.973 to 31.976 under 9 of 13 other write orders (one isolated egress cycle, release 1.0 alike) | met for the bench's write order, missed under others (listed) | bench `test=workload`, runs/112; `make bench-orders`, runs/116, runs/118 |
-| Whole sign-off, partition, both modes | SIGNOFF PASS, 29 checks in the release run: setup +38.5 ps at SS, hold +8.9 ps | met | runs/117 |
-| Whole sign-off, top, both modes | SIGNOFF FAIL, 28 checks passed in the release run; gatesim, power and ir fail on the egress's missed cycle under Verilator's write order (listed); setup +64.3 ps at SS, hold +15.9 ps | missed, listed | runs/117, runs/116 |
-| Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.78% / 99.69%, branches 99.30% / 99.34% | met | runs/117 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30, 20 of 20; top 27 of 30, 19 of 20 | met | runs/117 |
-| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.43% / 0.35%; top not made by sign-off (its activity run fails, listed), 1.72% / 1.74% by `make ir-top` without the partitions' current (1.0: 1.93% / 1.69%) | met at the partition; open at the top | runs/117 |
-| Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +28.0 ps; hold +9.45 ps at FF in both modes | met | runs/117 |
-| Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/117 |
-| Insertion at most 600 ps, clk_core and clk_pcie | 507.3 ps and 480.2 ps at SS | met | runs/117 |
-| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin | 58.9 ps across; 22.9 ps in the top, 54.0 ps in each partition | met | runs/117 |
-| Regional gates within 25 ps of one another | 7.3 ps (clk_core), 2.8 ps (clk_pcie) at SS | met | runs/117 |
-| Partition-internal insertion 300 ps at most, equal in all four placements | 235.8 ps (clk_core), the four within 0.2 ps | met | runs/117 |
-| Trunk split (gates 260 ps, ports 290 ps, partition tree 280 ps) | clk_core gates up to 241.9 ps, ports up to 271.7 ps; clk_pcie 232.6 and 255.7 ps | met | runs/117 |
-| Clock-path slew at most 100 ps, both levels, both modes, SS and FF | partition 73.3 ps, top 77.1 ps at SS | met | runs/117 |
-| SLVT at most 28% of cells | partition 10.7%, top 3.7% | met | runs/117 |
-| Utilisation 53% partition, 52% top; channels 12 um or less | 53.5%, 52.1% placed; 3.02 um | met | runs/117 |
-| Scan: shift through every chain, each leaf gate opened by scan_en | shift passes through all 20 chains of the top's netlist with the partitions | met | runs/117 |
-| Four-state simulation | passes | met | runs/117 |
-| Top routing M1 to M7, every third M7 track reserved, no clock on M7 | 0 router markers; 2,475 reserved tracks open | met | runs/117 |
+| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window, under the bench's write order, all 13 other orders and all 30 simulator seeds (release 1.1: 31.973 to 31.976 under 9 of 13 orders and 8 of 30 seeds) | met | bench `test=workload`, `make bench-orders`, `make bench-seeds`, runs/119 |
+| Whole sign-off, partition, both modes | SIGNOFF FAIL: 26 passed; die-area goal listed; mutants 25 of 30 with the locked bench alone; setup +25.2 ps at SS, hold +9.0 ps | missed (outline and mutants, listed) | runs/119 |
+| Whole sign-off, top, both modes | SIGNOFF FAIL: 25 passed; gatesim, power and ir pass but ended on their stale pending rows (now removed), levels follows the partition, die-area goal listed; setup +39.2 ps at SS, hold +2.7 ps | missed (outline, listed) | runs/119 |
+| Die area as locked (20,060 um2 partition, 174,240 um2 top) | 20,700 um2 (102.222 x 202.500 um) and 179,395 um2 (482.166 x 372.060 um) | missed, listed | runs/119 |
+| Utilisation 53% partition, 52% top; channels 12 um or less | 54.7%, 52.1% placed (the floorplan check allows two points); 10.10 um | met within two points | runs/119 |
+| Top's own cells idle at most 15% of their full load (release 1.1) | 17.89%: 1.962 mW idle of 10.966 mW (1.1: 17.74%; 1.0: 52.05%) | missed, listed | runs/112, runs/113, runs/119 |
+| Engine idle below 1.0's 8.21%, and at most 15% (specification) | 2.86%: 2.377 mW of 83.222 mW (one partition 0.104 of 18.064 mW) | met | runs/119 |
+| Top's own full load at most 2% above 1.0's | 10.966 mW against 12.213 mW (-10.2%) | met | runs/119 |
+| Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.79% / 99.69%, branches 99.32% / 99.35% | met | runs/119 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 25 of 30 with the locked bench (30 of 30 with its port bench, which a release does not count), 20 of 20; top 28 of 30, 19 of 20 | missed at the partition, listed | runs/119 |
+| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.33%; top 1.89% / 1.59% by the command, 1.72% / 1.73% by `make ir-top` | met | runs/119 |
+| Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +17.6 ps; hold +9.05 ps at FF in functional mode, -36.1 ps at FF in shift mode (top's register block into the partitions) | missed in shift mode, listed | runs/119 |
+| Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/119 |
+| Insertion at most 600 ps, clk_core and clk_pcie | 559.9 ps and 476.6 ps at SS | met | runs/119 |
+| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin | 77.0 ps across; 35.4 ps in the top, 53.7 ps in each partition | met | runs/119 |
+| Regional gates within 25 ps of one another | 23.6 ps (clk_core) and 18.5 ps (clk_pcie) at SS; 25.2 ps (clk_core) at FF | missed at FF, listed | runs/119 |
+| Partition-internal insertion 300 ps at most, equal in all four placements | 237.4 ps (clk_core), the four within 0.4 ps | met | runs/119 |
+| Trunk split (gates 260 ps, ports 290 ps, partition tree 280 ps) | clk_core gates up to 291.0 ps, ports up to 322.6 ps; clk_pcie 248.1 and 271.5 ps | missed on clk_core, listed | runs/119 |
+| Clock-path slew at most 100 ps, both levels, both modes, SS and FF | partition 72.9 ps; top 120.0 ps at SS on clk_core_west_1_buffer/A | missed at the top, listed | runs/119 |
+| SLVT at most 28% of cells | partition 6.0%, top 8.5% | met | runs/119 |
+| Scan: shift through every chain, each leaf gate opened by scan_en | shift passes through all 20 chains of the top's netlist with the partitions | met | runs/119 |
+| Four-state simulation | passes | met | runs/119 |
+| Top routing M1 to M7, every third M7 track reserved, no clock on M7 | 0 router markers; no clock wire on M7 after two rounds of rerouting | met | runs/119 |
 
 Closed: items a to e of release 1.1 (standalone constraints, the partition's
 loadless cells, run records with relative commands, the review's wording,
 the clock-path slew limit); the leaf gates with their review, proofs and
-layout; the release run (run 117). Open: the top's own 15% target, and the
-top's gatesim, power and ir checks, which fail on the egress's missed cycle
-(signoff/pending, run 116); until that cycle is removed from the design, a
-whole top run ends SIGNOFF FAIL in a release run and SIGNOFF OPEN in any
-other.
+layout; the release run of 1.1 (run 117); the egress's missed cycle, with
+its specification change, review, RTL, benches and both layouts (run 119),
+so that the top's gatesim, power and ir checks pass. Open: the locked
+die-area goals, which the outlines of the present RTL exceed; the top's own
+15% idle target; the clk_core trunk of the new top layout (trunk split,
+clock-path slew, the regional gates' spread at FF and flat hold in shift
+mode); the partition's mutant bar with the locked bench alone. A release run
+is not made until these close.
 
-Known weaknesses: the top's own idle ratio (above). After start-up the
-egress misses an isolated clk_pcie cycle once or twice a run, at times that
-follow the write order; the four channels produce exactly the egress rate,
-so the cycle is not made up. The workload's window misses none under the
-bench's own write order and one under 9 of 13 other orders (`make
-bench-orders`, which fails), on the RTL of 1.0 and 1.1 alike. Two events
-cause it (run 118): a chunk's last line reaches its FIFO two cycles off the
-channel's beat while it waits for the CRC, and at a switch between a
-channel's streams the copy engine waits three to six cycles for the new
-stream's second input line. A trial with a second input line for each
-stream and a two-cycle wait for every held line removed the miss under all
-13 orders and 30 simulator seeds, but adds 4.2% to the partition's cells,
-and the partition's locked die-area goal is 3 um2 above its outline, so it
-was not adopted. The
-mutant score of the top meets its bar with little or no margin. The func
+Known weaknesses: the top's own idle ratio (above). The clk_core trunk of
+run 119's top layout runs through the wires into the partitions' pins and is
+drawn jogged and tapered there, which costs about 50 ps against release 1.1
+and causes the four trunk misses above. In the partition's port bench a
+chunk of matches of exactly 8 bytes from history, with no literals, runs at
+7.946 bytes a cycle (specification 2.4); the workload's sequences run at
+8.000. A chunk whose output ends part-way into a line costs its channel
+8 - k cycles when the egress is saturated (review R35). The partition's
+mutant score with the locked bench alone is 25 of 30, and two of the five
+survivors are caught by the port bench only by its rate check. The mutant
+score of the top meets its bar with little margin. The func
 views still bound scan_out's functional path by construction (scan_out[10]
-misses its 1,000 ps bound by 139.3 ps, since the arc holds the insertion).
-In shift mode the views read the scan_out ports up to 63 ps pessimistic
-against flat timing. A reset's asynchronous assertion can reach a closed
-leaf gate's latch at its clock edge; the registers behind a closed gate hold
-data equal to their output, so a runt edge reloads what they hold (review
-R21). The reorder macros' power in sign-off is the model's own 3.55 mW plus
-the specification's 1.0 mW.
+missed its 1,000 ps bound by 139.3 ps at release 1.1, since the arc holds
+the insertion; not read again in run 119). In shift mode the views read the
+scan_out ports up to 63 ps pessimistic against flat timing (release 1.1). A
+reset's asynchronous assertion can reach a closed leaf gate's latch at its
+clock edge; the registers behind a closed gate hold data equal to their
+output, so a runt edge reloads what they hold (review R21). The reorder
+macros' power in sign-off is the model's own 3.55 mW plus the
+specification's 1.0 mW. The hand-off views and integration notes are those
+of release 1.1's layouts; `make handoff` was not run on run 119's layouts.
 
 ## Test command
 
@@ -151,14 +173,17 @@ It runs the reference model's tests and the case check, then two lanes side
 by side: `signoff run --only lock,design,bench,coverage,mutants` at the top,
 and the flow through global placement of the partition with its constraint,
 supply, floorplan and scan checks, equivalence of that netlist with the RTL,
-the proofs of the gated top units against release 1.0 (`make equiv-units`),
+the proofs of the gated top units against release 1.0, dispatch with the
+start rules of run 119 applied as a patch (`make equiv-units`),
 `signoff run --early` on both levels and `signoff run --only
 lock,design,bench,coverage` at the partition. `.ci/run` installs what these
 use and calls it. In a clean clone of the release commit 4acfd70 with an
 empty HOME it passed in 14 minutes 56 seconds on this machine, in a
 clean clone of commit b91ac01 (release 1.1's work, with the unit proofs) in
-16 minutes 15 seconds, and in a clean clone of commit e23921a (after release
-1.1's release run) in 15 minutes 29 seconds.
+16 minutes 15 seconds, in a clean clone of commit e23921a (after release
+1.1's release run) in 15 minutes 29 seconds, and in a clean clone of commit
+1b06592 (run 119) in 20 minutes 36 seconds, beside a whole sign-off run of
+the partition.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
@@ -174,6 +199,5 @@ of both modes, their standalone copies and the trunk report) in
 build/handoff, `make bench-duty` counts the edges that every clock gate
 passes in the idle and workload runs, `make bench-orders` runs the workload
 under 13 other write orders and `make bench-seeds` under 30 seeds in the
-simulator (both listed misses), `make bench-units` runs every
-unit bench under tb/unit, and `make pictures` draws the
-layouts.
+simulator, `make bench-units` runs every unit bench under tb/unit (the
+partition's port bench among them), and `make pictures` draws the layouts.
