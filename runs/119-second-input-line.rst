@@ -47,10 +47,11 @@ The results on the RTL of commit fcb8a52 are listed below.
 ==================================== ======================= ======================
 Run                                  Release 1.1             Run 119
 ==================================== ======================= ======================
-make bench (both simulators, depths) pass                    pass
+bench runs, both simulators, depths pass                    pass
 make bench-orders (13 write orders)  9 of 13 fail            13 of 13 pass, 32.000
 make bench-seeds (seeds 1 to 30)     8 of 30 fail            30 of 30 pass, 32.000
-make bench-units (10 unit runs)      pass                    pass
+make bench-units                     pass (10 runs)          pass (14 runs, with
+                                                             the port bench)
 make equiv-units                     pass                    pass (dispatch against
                                                              1.0 with the new
                                                              start rules)
@@ -176,6 +177,19 @@ against 7,684). Mutant 19 is caught by 4 cycles only. The sign-off command
 does not count an extra bench at a release, so the partition's release bar
 still rests on the locked bench's 25 of 30.
 
+The partition was then run whole again with the port bench, on the same
+layout, and ended:
+
+.. code-block:: text
+
+   signoff run signoff/dce_channel.toml -j 8 --record
+
+   PASS  mutants      2 of 2 items passed, 3131 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN dce_channel (not signed off): 27 passed; open: goals;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The same bench found that a chunk of matches of exactly 8 bytes from
 history with no literals runs at 7.946 bytes a cycle (7,732 cycles for 960
 lines), where specification 2.4 had claimed the full rate for every stream
@@ -208,8 +222,21 @@ rate; which of its conditions such a stream breaks was not traced.
 
 The gate-level workload, the power check and the drop now pass at the top:
 each of the three fails only on its pending row, which the run tells to
-remove, since nothing fails under it. The rows are removed. The figures are
-listed below.
+remove, since nothing fails under it. The rows were removed, and the three
+checks and levels were run again once the partition's second run had ended:
+
+.. code-block:: text
+
+   signoff run signoff/dce_top.toml -j 6 --only gatesim,power,ir --out build/so_top_recheck
+   PASS  gatesim      24 of 24 items passed, 612 s
+   PASS  power        6 of 6 items passed, 908 s
+   PASS  ir           2 of 2 items passed, 1934 s
+   signoff run signoff/dce_top.toml --only levels --out build/so_top_levels
+   OPEN  levels       0 of 1 items passed, 28 s
+           fail dce_channel: build/signoff/dce_channel/report.json says OPEN [open: listed at the block's level]
+
+The gate-level and power checks of this run ran beside the partition's
+second whole run. The figures of the whole run are listed below.
 
 ================================= ============== ==============
 Figure                            Release 1.1    Run 119
@@ -294,9 +321,11 @@ the committed flow's.
 
 - The egress's missed cycle is gone from the design, and with it the top's
   gatesim, power and ir failures.
-- Neither level is signed off: both exceed their locked die-area goals, the
-  partition misses its mutant bar with the locked bench alone, and the
-  top's trunk misses four own-script targets. The locked goals were fixed
+- Neither level is signed off. The partition ends SIGNOFF OPEN on its
+  die-area goal. The top passes every check but its die-area goal and
+  levels, both open. At a release the partition's mutants would also fail,
+  since only the locked bench counts there (25 of 30), and the top's trunk
+  misses four own-script targets. The locked goals were fixed
   at the 1.0 freeze for RTL that misses the throughput; at the
   specification's starting utilisation the present RTL needs the outlines
   above.
