@@ -26,6 +26,11 @@ proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
 
+# Route the given nets ahead of all others, within the given length (um).
+proc route_nets_first {length nets} {
+  set_net_routing -max_length $length $nets
+}
+
 # ------------------------------------------------------------------------------
 # Crosstalk
 # ------------------------------------------------------------------------------
