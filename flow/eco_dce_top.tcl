@@ -425,7 +425,7 @@ proc reroute {moved touched drc_file} {
   puts "eco: [dict size $touched] nets rerouted"
 
   set trunk_nets [trunk_nets]
-  route_nets_on_layers $::trunk_layers [get_nets $trunk_nets]
+  hold_trunk_routes $trunk_nets
   set clock_nets {}
   foreach net [$::block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getName] ni $trunk_nets} {

@@ -41,7 +41,7 @@ puts "groute: $blocked of $tracks $reserved_layer tracks blocked"
 # The trunks' layers are held for one session only, so they are set again on
 # the nets that carry the trunk's rule.
 set trunk_nets [trunk_nets]
-route_nets_on_layers $trunk_layers [get_nets $trunk_nets]
+hold_trunk_routes $trunk_nets
 puts "groute: [llength $trunk_nets] trunk nets on $trunk_layers"
 
 # The router's clock layers reach only the nets that it takes for clock nets,
@@ -55,18 +55,6 @@ foreach net [$block getNets] {
 }
 route_nets_on_layers $clock_layers [get_nets $clock_nets]
 puts "groute: [llength $clock_nets] other clock nets on $clock_layers"
-
-# Left free, the router took the clk_core trunk up into the wires at the
-# partitions' pins, and the detailed route stepped onto M7 there (run 119).
-set m6  [[ord::get_db_tech] findLayer M6]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $partition_master} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] - round($trunk_clear_depth * $dbu)}] \
-      [$box xMax] [$box yMin]
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Global routing

@@ -145,6 +145,33 @@ proc trunk_nets {} {
   return $names
 }
 
+# The trunks are held to their layers, and routed ahead of the other nets
+# within a length that allows a little more than their pins' span. The
+# router keeps a net's layers only where it finds room, and had drawn 100 to
+# 150 um of the clk_core trunk on M4 at the least width (run 119).
+proc hold_trunk_routes {names} {
+  route_nets_on_layers $::trunk_layers [get_nets $names]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    route_nets_first [expr {round(1.5 * $span + $::trunk_route_allowance)}] [get_nets $name]
+  }
+}
+
 # Regional gates are the clock gates that drive a block's pin directly.
 proc regional_gates {} {
   set found {}

@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 # The guides are made again from the repaired placement, with the trunks'
 # layers and the same settings as the stage before.
 set trunk_nets [trunk_nets]
-route_nets_on_layers $trunk_layers [get_nets $trunk_nets]
+hold_trunk_routes $trunk_nets
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getName] ni $trunk_nets} {
@@ -136,7 +136,7 @@ for {set round 0} {$round < 3 && [dict size $clock_on_m7] && !$reserved_shapes} 
   foreach name [concat [dict keys $clock_on_m7] $near] {
     odb::dbWire_destroy [[$block findNet $name] getWire]
   }
-  route_nets_on_layers $trunk_layers [get_nets $trunk_nets]
+  hold_trunk_routes $trunk_nets
   route_nets_on_layers $clock_layers [get_nets $clock_nets]
   set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -end_incremental

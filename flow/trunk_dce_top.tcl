@@ -361,7 +361,13 @@ lassign [port_centre clk_pcie] pin_x pin_y
 set mux_pcie [clock_mux clk_pcie]
 set mux_pcie_xy [list $pin_x [expr {$core_y0 + 0.5}]]
 
-foreach mux [list $mux_core $mux_pcie] xy [list $mux_core_xy $mux_pcie_xy] {
+# Placed by the placer, the clk_fab mux stood 80 um from its pin, and the
+# port's own wire reached it at 116 ps of slew (run 120).
+lassign [port_centre clk_fab] pin_x pin_y
+set mux_fab [clock_mux clk_fab]
+set mux_fab_xy [list [expr {$core_x0 + 0.5}] $pin_y]
+
+foreach mux [list $mux_core $mux_pcie $mux_fab] xy [list $mux_core_xy $mux_pcie_xy $mux_fab_xy] {
   place_at $mux {*}$xy
   lappend fixed_cells $mux
   set select [[driver_of [[$mux findITerm B2] getNet]] getInst]
@@ -553,7 +559,6 @@ puts [format "trunk: clk_pcie gates %.1f ps from the clk_core gates" [expr {-$ga
 # and runs along the west and south edges to the clk_pcie mux. The two near
 # muxes are first levelled with each other, then wait behind a common chain
 # until the clk_core gates are reached with the clk_pcie gates in shift mode.
-set mux_fab  [clock_mux clk_fab]
 set scan_net [[$block findBTerm scan_clk] getNet]
 lassign [port_centre scan_clk] pin_x pin_y
 

@@ -138,18 +138,22 @@ set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 # ------------------------------------------------------------------------------
 
 # Each trunk runs east and west this far below the partitions' south edges,
-# on M6 with its legs on M5, at twice the width and spacing of those layers.
-# The regional gates stand in the rows just below each partition clock pin.
-set trunk_core_depth  7.0
-set trunk_pcie_depth  11.0
+# on M6 with its legs on M5, under the trunk's non-default rule. Within about
+# 25 um of those edges M6 is filled by the wires into the partitions' pins,
+# where the router had drawn 100 to 150 um of the clk_core trunk on M4 at the
+# least width (run 119). The regional gates stand in the rows just below
+# each partition clock pin.
+set trunk_core_depth  40.0
+set trunk_pcie_depth  44.0
 
-# M6 stays free of wires this far below the partitions' south edges, so that
-# the trunks keep to their depth and out of the wires into the partition pins
-set trunk_clear_depth 4.0
 set gate_depth        1.6
 set trunk_layers      M5-M6
 set trunk_buffer      BUFx16f_ASAP7_75t_SL
 set trunk_step        130.0
+
+# Length allowed to a trunk net beyond one and a half times its pins' span
+# (um), for the ways into its pins
+set trunk_route_allowance 20.0
 
 # Gates of one clock are brought within one step of one another by these
 # buffers ahead of the earliest gate. The clk_core and clk_fab muxes stand
