@@ -21,6 +21,7 @@ import sys
 PAD_UM = 16.0
 POINT_STEP_UM = 2.0
 LAYER = "M9"
+FULL_HEIGHT_SHARE = 0.9
 
 
 def read_straps(path):
@@ -53,12 +54,17 @@ def read_straps(path):
                     straps.setdefault(net, []).append((x0, min(y0, y1), max(y0, y1), width))
     if units is None:
         sys.exit(f"bump_sources: {path} has no UNITS line")
-    # The mesh straps are the widest M9 stripes of each net. The grid also
-    # leaves narrow M9 pieces where it repairs short straps, and these carry
-    # no pad.
+    # The mesh straps are the widest M9 stripes of each net that run the
+    # die's height. The grid also leaves narrow M9 pieces where it repairs
+    # short straps, and short pieces of full width in the channel between
+    # the middle partitions. These carry no pad: counted as straps, the
+    # short pieces had moved every VSS pad east of the middle one strap
+    # west, onto the VDD pads' columns (run 120).
     for net, lines in straps.items():
         widest = max(width for *_, width in lines)
-        straps[net] = [line for line in lines if line[3] == widest]
+        tallest = max(top - bottom for _x, bottom, top, _width in lines)
+        straps[net] = [line for line in lines
+                       if line[3] == widest and line[2] - line[1] >= FULL_HEIGHT_SHARE * tallest]
     return units, straps
 
 
