@@ -11,17 +11,21 @@ The read engine (``dce_top``) is delivered as one hard block, which the chip
 places once for each x16 port. It contains four placements of the hardened
 channel partition (``dce_channel``, instances ``u_channel0`` to
 ``u_channel3``), whose views are delivered as well for the chip's flat timing
-runs. Figures name the run that made them. Those of run 092 come from
-``make handoff`` on the layouts of commit bed1baa (the partition of run 028,
-the top of run 076), and those of run 076 from the project's own clock,
-trunk, flat timing and power scripts on the same layouts. Times are in ps at
-the SS corner with the constraints' 5% late derate unless a corner is named.
+runs. Figures name the run that made them. Those of run 120 come from
+``make handoff`` and from the project's own clock, trunk, flat timing, scan,
+power and IR scripts, all on the layouts of commit 6489f4c (the partition as
+laid out in run 119, the top of run 120). Figures of earlier runs were not
+measured again. Of these, the figures of run 092 come from ``make handoff``
+on the layouts of commit bed1baa (the partition of run 028, the top of run
+076), and those of run 076 from the project's own scripts on the same
+layouts. Times are in ps at the SS corner with the constraints' 5% late
+derate unless a corner is named.
 
 1. Outline and pins
 ===================
 
-The outline of each level is taken from its layout of run 119, as listed
-below. Release 1.1's outlines were 475.092 x 366.660 um and 100.656 x
+The outline of each level was set in run 119 and is kept in run 120, as
+listed below. Release 1.1's outlines were 475.092 x 366.660 um and 100.656 x
 199.260 um.
 
 ================ ====================== ================================
@@ -33,26 +37,26 @@ dce_channel      102.222 x 202.500      four times, R0, along the north
 ================ ====================== ================================
 
 The chip places only ``dce_top``. Its ports are grouped by interface below,
-with their count, side and layers from the top's LEF (run 092). Positions
-run from the die's south-west corner. They were not read again from the
-larger outline of run 119, and move with it.
+with their count, side, layers and positions from the top's LEF (run 120).
+Positions are pin centres, measured from the die's south-west corner.
 
 ================= ===== ===== ====== ======= ================================
 Group             In    Out   Side   Layers  Position (um)
 ================= ===== ===== ====== ======= ================================
-s_axi\_           616   9     south  M3, M5  x = 2.0 to 188.3
-m_axi\_           8     694   south  M3, M5  x = 247.6 to 473.1
-clk_pcie          1           south  M5      x = 236.6
-pcie_rst_n        1           south  M5      x = 238.6
-credit\_          1     33    west   M4, M6  y = 2.0 to 164.8
-ahb\_             52    34    west   M4, M6  y = 2.0 to 164.8
-scan\_            23    20    west   M4, M6  y = 2.0 to 164.8, scan_clk at
-                                             154.0 on M4
-clk_core          1           west   M6      y = 183.3
-core_rst_n        1           west   M6      y = 94.0
-clk_fab           1           west   M4      y = 153.9
-fab_rst_n         1           west   M4      y = 111.0
-VDD, VSS                      face   M9      23 straps each (section 5)
+s_axi\_           616   9     south  M3, M5  x = 2.0 to 197.7
+m_axi\_           8     694   south  M3, M5  x = 251.1 to 480.1
+clk_pcie          1           south  M5      x = 240.1
+pcie_rst_n        1           south  M5      x = 242.1
+credit\_          1     33    west   M4, M6  y = 7.3 to 102.3
+ahb\_             52    34    west   M4, M6  y = 2.0 to 164.0, ahb_haddr[0]
+                                             at 369.9
+scan\_            23    20    west   M4, M6  y = 39.6 to 164.9, scan_clk at
+                                             133.4 on M4
+clk_core          1           west   M6      y = 186.0
+core_rst_n        1           west   M4      y = 104.9
+clk_fab           1           west   M6      y = 133.3
+fab_rst_n         1           west   M6      y = 106.5
+VDD, VSS                      face   M9      24 straps each (section 5)
 ================= ===== ===== ====== ======= ================================
 
 The scan group holds scan_clk, scan_mode, scan_en, scan_in[19:0] and
@@ -66,46 +70,48 @@ ahb_htrans[0]), and scan_clk and scan_mode, which functional mode holds at 0.
 =========
 
 The clock pins and their insertion are listed below. Latest is the late
-arrival at the last sink, flop or SRAM, from the trunk report (run 114).
+arrival at the last sink, flop or SRAM, from the trunk report (run 120).
 Mean is the mean arrival at the top's own registers, midway between early
 and late, which the top's port budgets count from (the views'
-``*_clocks.txt``, run 114). The latest sinks of clk_fab and scan_clk were
+``*_clocks.txt``, run 120). The latest sinks of clk_fab and scan_clk were
 not read again for release 1.1; release 1.0's views put them at 404.5 to
 423.2 ps and 497.5 to 576.6 ps at SS (run 092).
 
 ========= ======== ============== ============== ============= =============
 Clock     Period   Latest, SS     Latest, FF     Mean, SS      Mean, FF
 ========= ======== ============== ============== ============= =============
-clk_core  1.0 ns   507.3 (est.)   320.3 (est.)   424.0         268.3
-clk_pcie  2.0 ns   480.2          300.5          426.9         271.1
-clk_fab   4.0 ns   .              .              397.8         253.5
-scan_clk  10 ns    .              .              538.6         346.8
+clk_core  1.0 ns   511.2          322.7          459.7         291.4
+clk_pcie  2.0 ns   490.6          306.7          442.0         277.8
+clk_fab   4.0 ns   .              .              468.0         296.1
+scan_clk  10 ns    .              .              558.8         357.5
 ========= ======== ============== ============== ============= =============
 
-The latest clk_core sink is a history macro's clock pin, whose load comes
-from the macro's typical-only view, so the figures marked est. are
-estimates. The specification's limit is 600 ps on both fast clocks, which
-holds by 92.7 ps (clk_core) and 119.8 ps (clk_pcie).
+At both corners the latest clk_core sink is a register of the top. The
+history macros' clock pins come 0.8 ps earlier at SS and 3.9 ps earlier at
+FF. Their arrival rests on the pin load of the macros' typical-only views,
+so a figure that ends at them is an estimate and is marked est. The
+specification's limit is 600 ps on both fast clocks, which holds by 88.8 ps
+(clk_core) and 109.4 ps (clk_pcie).
 
-The PCIe controller must clock its side of s_axi and m_axi 426.9 ps after the
-engine's clk_pcie pin at SS (271.1 ps at FF) for the budgets of section 3 to
+The PCIe controller must clock its side of s_axi and m_axi 442.0 ps after the
+engine's clk_pcie pin at SS (277.8 ps at FF) for the budgets of section 3 to
 hold as signed off. A controller clocked earlier takes the difference from
 its own share of the budget. clk_pcie and clk_fab are asynchronous to
 clk_core and to each other, and every crossing is synchronised inside the
 engine. scan_clk runs only while scan_mode is 1.
 
 The trunk budgets of the specification (section 3.2) are met with the
-margins below (run 114). Each figure is the worst of its kind at SS.
+margins below (run 120). Each figure is the worst of its kind at SS.
 
 =================================== ============ ============ ========
 Segment                             clk_core     clk_pcie     Budget
 =================================== ============ ============ ========
-pin to regional gate                241.9        232.6        260
-pin to partition clock port         271.7        255.7        290
-partition port to its latest sink   235.8 (est.) 224.6        280
-gates of one clock apart            7.3          2.8          25
-internal insertion, four placements 0.2          0.2          5
-skew across the hierarchy           58.9 (est.)  30.7         100
+pin to regional gate                242.0        241.8        260
+pin to partition clock port         273.1        265.4        290
+partition port to its latest sink   237.3 (est.) 205.4        280
+gates of one clock apart            2.0          2.3          25
+internal insertion, four placements 0.3          0.4          5
+skew across the hierarchy           56.4         28.8         100
 =================================== ============ ============ ========
 
 3. Port budgets
@@ -183,13 +189,14 @@ M8, M9       power mesh only                   not used
 ============ ================================= ================================
 
 Every third M7 track over the whole outline is reserved for the chip's
-PCIe-to-GPU buses. These are the 2,475 vertical tracks at
-x = 0.016 + k * 0.192 um (k = 0 to 2,474), over the full height, and they
-carry no wire of the engine (the top's GDS, run 092). The top's LEF states
-them in a comment ahead of the macro and obstructs M7 in 2,475 strips that
-leave each track open 0.096 um wide, its width and the layer's spacing on
-either side. The LEF obstructs M1 to M6, M8 and M9 over the whole outline.
-The read-back found all 2,475 tracks open (run 092).
+PCIe-to-GPU buses. These are the 2,512 vertical tracks at
+x = 0.016 + k * 0.192 um (k = 0 to 2,511), over the full height (the top's
+LEF, run 120). They carry no wire of the engine, which the top's GDS showed
+for the 2,475 tracks of the earlier outline (run 092). The top's LEF states
+the tracks in a comment ahead of the macro and obstructs M7 in 2,511 strips
+that leave each track open 0.096 um wide, its width and the layer's spacing
+on either side. The LEF obstructs M1 to M6, M8 and M9 over the whole
+outline. The read-back found all 2,512 tracks open (run 120).
 
 5. Power
 ========
@@ -197,16 +204,16 @@ The read-back found all 2,475 tracks open (run 092).
 The engine has one supply, VDD and VSS, on M9 straps 2.0 um wide in VDD and
 VSS pairs every 19.968 um, which are its supply pins. It is fed from a bump
 array whose pads sit on these straps, as listed below (the specification,
-section 4.4, and run 072).
+section 4.4, and the top's layout of run 120).
 
 =========================== ===================================================
 Item                        Value
 =========================== ===================================================
 pad                         16 um square, centred on an M9 strap of its net
 VDD array                   108 pads, 12 columns by 9 rows at 39.936 um, first
-                            pad centred at (23.696, 22.119) um
-VSS array                   99 pads, 11 columns by 9 rows at 39.936 um, first
-                            pad centred at (40.592, 22.119) um
+                            pad centred at (8.784, 22.119) um
+VSS array                   108 pads, 12 columns by 9 rows at 39.936 um, first
+                            pad centred at (25.680, 22.119) um
 macro power assumed         1.5 mW a history macro, 1.0 mW a reorder macro
 =========================== ===================================================
 
@@ -219,7 +226,7 @@ counts each reorder macro at its model's own 3.55 mW plus the assumed
 Level         Share   VDD               VSS               Status   Run
 ============= ======= ================= ================= ======== ========
 dce_channel   1%      0.34%             0.35%             met      028
-dce_top       2%      1.935%            1.689%            met      072
+dce_top       2%      1.71%             1.72%             met      120
 ============= ======= ================= ================= ======== ========
 
 The top's drop lies at the reorder macros, south of centre. The partition's
@@ -284,21 +291,22 @@ scan_clk    shift clock, 100 MHz
 In shift mode clk_core, clk_pcie and clk_fab stand still. Capture is not
 timed. Each chain runs from scan_in[n] to scan_out[n], and its polarity
 follows the netlist, since ASAP7's scan flop has only an inverting output.
-The chains are listed below, as traced in the handed-off netlists (run 092).
+The chains are listed below, as traced in the handed-off netlists (run 120).
 
 ============== ============== ================================ ================
 Chains         Level          Flops                            Lockup latches
 ============== ============== ================================ ================
-0 to 3         u_channel0     2,501, 2,501, 2,500, 2,500       1, on chain 3
-4 to 7         u_channel1     as chains 0 to 3                 1, on chain 7
-8 to 11        u_channel2     as chains 0 to 3                 1, on chain 11
-12 to 15       u_channel3     as chains 0 to 3                 1, on chain 15
-16 to 19       dce_top        1,115, 1,115, 1,115, 1,114       2, on chain 17
+0 to 3         u_channel0     2,759 each                       1, on chain 3
+4 to 7         u_channel1     2,759 each                       1, on chain 7
+8 to 11        u_channel2     2,759 each                       1, on chain 11
+12 to 15       u_channel3     2,759 each                       1, on chain 15
+16 to 19       dce_top        1,115, 1,115, 1,115, 1,114       6, 6, 3, 4
 ============== ============== ================================ ================
 
 A lockup latch (DLLx1 or DLLx2) stands where a chain passes to another clock
-tree. The handed-off netlists hold 10,002 scan flops in each partition and
-4,459 at the top, with these latches (run 092).
+tree. The handed-off netlists hold 11,036 scan flops and 1 lockup latch in
+each partition, and 4,459 scan flops and 19 lockup latches at the top (run
+120).
 
 10. Hand-off views
 ==================
@@ -310,23 +318,23 @@ tree. The handed-off netlists hold 10,002 scan flops in each partition and
 and collects the files below in build/handoff, one folder for each level,
 with a SHA1SUMS list. LEVEL stands for dce_top or dce_channel, ROLE for slow,
 typical or fast, CORNER for SS, TT or FF and MODE for func or shift. Sizes
-are those of run 092.
+are those of run 120.
 
 ========================== ============ ============ ============================
 File                       dce_top      dce_channel  Content
 ========================== ============ ============ ============================
-LEVEL.gds                  185.6 MB     73.4 MB      layout, the top with the
+LEVEL.gds                  187.1 MB     77.7 MB      layout, the top with the
                                                      partitions and fill merged
-LEVEL.lef                  333 kB       142 kB       outline, pins, obstructions
-LEVEL.v                    17.0 MB      8.8 MB       netlist with scan
-LEVEL_ROLE.lib             3.7 to 3.8   3.9 to 4.2   timing view, functional
+LEVEL.lef                  332 kB       142 kB       outline, pins, obstructions
+LEVEL.v                    17.0 MB      9.6 MB       netlist with scan
+LEVEL_ROLE.lib             3.9 to 4.0   4.0 to 4.2   timing view, functional
                            MB           MB           mode
-LEVEL_shift_ROLE.lib       3.6 MB       3.9 to 4.2   timing view, shift mode
-                                        MB
+LEVEL_shift_ROLE.lib       3.8 to 3.9   4.0 to 4.2   timing view, shift mode
+                           MB           MB
 LEVEL_*ROLE_clocks.txt     under 1 kB   under 1 kB   mean clock arrival of each
                                                      view
-LEVEL_CORNER.spef          110.7 MB     66.6 MB      parasitics
-LEVEL_MODE.sdc             3 to 7 kB    2 to 5 kB    constraints as signed off
+LEVEL_CORNER.spef          109.3 MB     69.7 MB      parasitics
+LEVEL_MODE.sdc             3 to 8 kB    2 to 6 kB    constraints as signed off
 LEVEL_MODE_standalone.sdc  0.7 MB       0.4 MB       constraints with the
                                                      reference pins written out,
                                                      read without the helper
@@ -335,8 +343,8 @@ trunk_report.txt           6 kB                      trunk latency at SS and FF
 ========================== ============ ============ ============================
 
 The top's GDS holds the partition's routed layout as the ``dce_channel``
-cell, placed four times, with 285,431 fill and decap cells at the top and
-65,103 in each partition. The history and reorder macros stay empty cells,
+cell, placed four times, with 293,691 fill and decap cells at the top and
+67,854 in each partition. The history and reorder macros stay empty cells,
 since the kit has no drawn layout for them. The views of each corner and mode
 are written in a session of their own, from constraints without the ports'
 driving cell, as the sign-off command expects of a partition's views. The
@@ -349,7 +357,7 @@ figure of such an arc is an estimate.
 10.2 Read-back
 --------------
 
-Every view was read back from build/handoff, as listed below (run 092).
+Every view was read back from build/handoff, as listed below (run 120).
 
 ================== ==========================================================
 Session            Result
@@ -370,56 +378,61 @@ netlists and SPEF  flat, func SS, func FF and shift SS: both levels link with
 
 Read alone, the top's views count every arc from its clock pins with the
 insertion inside. With the outside clocked at the mean arrival of section 2,
-their worst slacks at SS are +119.4 ps into the view (clk_pcie, setup) and
-+141.5 ps out of it (clk_core, setup), and hold holds by at least +143.6 ps.
+their worst slacks at SS are +143.3 ps into the view (clk_core, setup) and
++66.6 ps out of it (clk_core, setup), and hold holds by at least +86.0 ps
+(run 120). Among the bounded paths, only those to scan_out miss (section
+11).
 
 10.3 Views against flat timing
 ------------------------------
 
 The top's flow times the top on the partition's views. Its figures are set
 against the flat timing of both netlists (``make flat-timing``) below, at SS
-in functional mode (run 092 on the views, run 076 flat).
+in functional mode (run 120, except the flow's row, which is of run 076).
 
 =========================================== ============ ============ =========
 Figure (ps)                                 On the views Flat         Diff.
 =========================================== ============ ============ =========
 setup WNS at the top's endpoints, flow      +53.5        +82.6        -29.1
-setup WNS at the top's endpoints, read-back +53.5        +82.6        -29.1
-hold WNS at the top's endpoints, read-back  +54.0        +54.0        0.0
-worst boundary setup path (rst_core_hs_n)   +70.39       +70.38       +0.01
-worst boundary hold path (ch_idle)          +176.18      +175.59      +0.59
+setup WNS at the top's endpoints, read-back +27.3        +23.8        +3.5
+hold WNS at the top's endpoints, read-back  +42.3        +42.3        0.0
+worst boundary setup path (rst_core_hs_n)   +123.08      +122.99      +0.09
+worst boundary hold path (ch_idle)          +149.51      +149.19      +0.32
 =========================================== ============ ============ =========
 
-The flow's figure comes from its ECO stage (run 076), which loads both
-corners and both modes in one session. The read-back loads one corner, as
-flat timing does. On the views both setup figures are set by the crossing
-out of u_channel0's eg_data into u_egress.head[34], which the views read
-194.5 ps pessimistic and which has +248.1 ps flat (the first item below).
-The two boundary paths are the worst that flat timing lists across the
-partitions' ports, from a reset synchroniser of the top to a handshake
-register of u_channel1, and from u_channel1's ch_idle into dispatch.
+The flow's figures come from its ECO stage (run 076), which loads both
+corners and both modes in one session, and were not measured again. The
+read-back loads one corner, as flat timing does. On the views its setup
+figure is set by the crossing out of u_channel0's eg_data into
+u_egress.spare[349], which the views read 189.5 ps pessimistic and which has
++216.8 ps flat (the first item below). Flat, the top's worst setup path is
+another one. The two boundary paths are the worst clock-timed paths that
+flat timing lists across the partitions' ports, from a reset synchroniser
+of the top to a handshake register of u_channel3, and from u_channel1's
+ch_idle into dispatch.
 
 The worst path through each port bus of each placement was timed on the views
 and again flat, through the same partition pins to the same top register.
-The differences, views less flat, are listed below (run 092).
+The differences, views less flat, are listed below (run 120).
 
 ======================================= ======== ======= =====================
 Paths                                   Corner   Count   Views less flat (ps)
 ======================================= ======== ======= =====================
-timed against a clock edge              SS       116     -1.58 to +1.57
-timed against a clock edge              FF       115     -0.79 to +0.63
-shift mode, data ports                  SS       184     -2.16 to +1.57
-crossings out of eg\_, hs_rdata, hs_ack SS       24      -197.9 to -188.5
-crossings out of eg\_, hs_rdata, hs_ack FF       25      -129.5 to -122.4
-hs\_ inputs, top's handshake bound      SS       17      -1,842.4 to -1,839.3
-scan_in, functional mode                SS       4       +159.2 to +161.9
-scan ports, shift mode                  SS       16      -68.1 to +14.8
+timed against a clock edge              SS       115     -1.86 to +1.68
+timed against a clock edge              FF       115     -0.79 to +0.50
+shift mode, data ports                  SS       184     -3.04 to +2.18
+crossings out of eg\_, hs_rdata, hs_ack SS       25      -199.7 to -186.8
+crossings out of eg\_, hs_rdata, hs_ack FF       25      -128.7 to -119.9
+hs\_ inputs, top's handshake bound      SS       18      -1,840.3 to -1,838.2
+scan_in, functional mode                SS       4       +159.5 to +162.1
+scan ports, shift mode                  SS       16      -62.1 to +35.0
 ======================================= ======== ======= =====================
 
-Paths timed against a clock agree within 2.2 ps. Seven paths of the views
-have none flat: hs_wdata's bits 31:26 and 15:1 are read by nothing inside
-the partition, and in functional mode scan_out is held low. The worst
-hs_wdata path of u_channel3 runs through bit 24, which is read, and is
+Paths timed against a clock agree within 3.1 ps. Six paths of the views
+have none flat at SS, and seven at FF, since hs_wdata's bits 31:26 and 15:1
+are read by nothing inside the partition and in functional mode scan_out is
+held low. The worst hs_wdata paths of u_channel0 and u_channel3 at SS, and
+of u_channel3 at FF, run through bits 16 and 17, which are read, and are
 counted with the handshake bound. The other rows differ by construction:
 
 * A crossing bounded with ``-ignore_clock_latency`` drops the latency up to
@@ -442,16 +455,24 @@ Release 1.0 (commit 4acfd70) passes the sign-off command's release run at
 both levels (run 100). Release 1.1 (commit cec61df) passes it at the
 partition and fails it at the top on the egress's missed cycle (runs 116
 and 117). Run 119 removes that cycle from the design, with larger outlines
-and a slower clk_core trunk, and is not signed off. The misses and
-weaknesses that concern the chip are listed below.
+and a slower clk_core trunk. Run 120 lays out the top again with both clock
+trunks where M6 has room, and clears the four trunk misses of run 119 (the
+trunk budgets of section 2, the spread of the regional gates at FF,
+clock-path slew and flat hold in shift mode). Its worst clock-path slew is
+77.1 ps at the top, and flat hold in shift mode holds by +1.88 ps at FF
+(run 120). Neither run is signed off, since the die-area goals of both
+levels, the partition's mutant bar at a release and the top's own idle
+power remain open. The misses and weaknesses that concern the chip are
+listed below.
 
 ================================== ================================ ==========
 Item                               Figure                           Run
 ================================== ================================ ==========
-top's own idle power               17.89% of full load against      112, 113,
-                                   release 1.1's 15% (1.1: 17.74%;  119
-                                   1.0: 52.05%); the engine 2.86%
-                                   against 15%
+top's own idle power               18.20% of full load (1.944 of    112, 113,
+                                   10.681 mW) against release 1.1's 120
+                                   15%, after 17.74% at release 1.1
+                                   and 52.05% at 1.0. The engine
+                                   idles at 2.84% against 15%.
 egress throughput (releases 1.0    one clk_pcie cycle without a     116,
 and 1.1)                           write under 9 of 13 write orders 118,
                                    and 8 of 30 simulator seeds;     119
@@ -459,20 +480,15 @@ and 1.1)                           write under 9 of 13 write orders 118,
 outlines                           20,700 um2 and 179,395 um2       119
                                    against the locked 20,060 and
                                    174,240 um2
-clk_core trunk (run 119)           gates up to 291.0 ps and ports   119
-                                   up to 322.6 ps at SS against
-                                   260 and 290; 120.0 ps of slew at
-                                   the west node; flat hold -36.1
-                                   ps in shift mode at FF
 copy rate of exact 8-byte matches  7.946 bytes a cycle for a chunk  119
 from history                       of such matches with no literals
-func views, scan_out arcs          read alone at SS, scan_out[10]   114
+func views, scan_out arcs          read alone at SS, scan_out[4]    120
                                    misses its 1,000 ps bound by
-                                   139.3 ps, since the arc holds
+                                   224.1 ps, since the arc holds
                                    the insertion
-views, bounded crossings           about 190 ps pessimistic against 092
+views, bounded crossings           about 190 ps pessimistic against 120
                                    flat at SS (section 10.3)
-top's handshake bound              applies on the partition's views 092
+top's handshake bound              applies on the partition's views 120
                                    only, not flat
 SRAM timing                        typical-only views, every macro  all
                                    arc an estimate
