@@ -218,18 +218,19 @@ macro power assumed         1.5 mW a history macro, 1.0 mW a reorder macro
 =========================== ===================================================
 
 The 3% static drop of each rail is shared between the levels, because their
-drops add. The shares and the measured drops are listed below. Sign-off
-counts each reorder macro at its model's own 3.55 mW plus the assumed
-1.0 mW.
+drops add. The shares and the drops that the sign-off command measured are
+listed below. Sign-off counts each reorder macro at its model's own 3.55 mW
+plus the assumed 1.0 mW.
 
 ============= ======= ================= ================= ======== ========
 Level         Share   VDD               VSS               Status   Run
 ============= ======= ================= ================= ======== ========
-dce_channel   1%      0.34%             0.35%             met      028
-dce_top       2%      1.71%             1.72%             met      120
+dce_channel   1%      0.33%             0.31%             met      119
+dce_top       2%      1.89%             1.67%             met      120
 ============= ======= ================= ================= ======== ========
 
-The top's drop lies at the reorder macros, south of centre. The partition's
+The top's VDD drop is largest at a reorder macro, south of centre, and its
+VSS drop at u_channel3 (run 120). The partition's
 supply pins are M6 straps, which the top's mesh joins, and the chip never
 connects to them.
 

@@ -479,6 +479,12 @@ on M7. The clk_pcie trunk runs from the south pin to four regional gates, one
 at each channel's clk_pcie port. A regional gate is an ICG wrapper placed at
 the trunk tap beside its partition's clock pin.
 
+The east and west runs of the trunks lie 40 um (clk_core) and 44 um
+(clk_pcie) below the partitions' south edges, and legs on M5 rise to the
+gates. Within about 25 um of those edges the wires into the partitions'
+pins take most of M6, and a trunk drawn there lost its layers to M4 at the
+least width (run 119). Each clock multiplexer stands beside its clock pin.
+
 The insertion budget follows from the 600 ps target, read at the SS corner
 with the 5% late derate in every figure, as shown below. The split was first
 set at 225 ps to the gates and 270 ps to the partition ports, from trunk

@@ -26,16 +26,16 @@ dce_top,bench_idle_window_ns,3000
 dce_top,bench_out_bytes_per_core_cycle,32
 dce_top,bench_steady_end_ns,4598
 dce_top,bench_steady_start_ns,2024
-dce_top,cell_area_um2,4307.65
+dce_top,cell_area_um2,4163.9
 dce_top,core_area_um2,175723
 dce_top,die_area_um2,179395
 dce_top,excepted_endpoints,3694
 dce_top,exceptions,23
-dce_top,hold_slack_ns,0.002742
+dce_top,hold_slack_ns,0.016489
 dce_top,max_delays_ns,17
 dce_top,period_ns,1
-dce_top,power_mw,199.374
-dce_top,setup_slack_ns,0.039158
+dce_top,power_mw,199.149
+dce_top,setup_slack_ns,0.024681
 dce_top,synth_cells,20038
 dce_top,timed_endpoints,23362
-dce_top,wire_length_um,984712
+dce_top,wire_length_um,974078

@@ -9,7 +9,7 @@ recent-output register per stream and four history macros per partition), and
 the output goes straight into GPU memory on a 512-bit AXI4 master, one line per
 clk_pcie cycle. The core clock runs at 1.0 GHz.
 
-![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 119)](runs/dce_top_routed.png)
+![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 120)](runs/dce_top_routed.png)
 
 The design is specified in doc/: the specification (structure, clocking,
 floorplan and the budgets derived there), the interface (every port, register
@@ -38,26 +38,31 @@ again, and both outlines exceed the die-area goals that were locked at the
 specification's starting utilisation the locked outlines no longer hold the
 RTL that meets the throughput.
 
-The figures below are from run 119 on the layouts of commit b3eb2d6 (RTL of
-commit fcb8a52), unless another run is named. Those layouts were rebuilt
-byte for byte from a clean clone. The whole runs ended as follows:
+Run 120 laid out the top again on the same partition. Both clock trunks
+now run 40 and 44 um below the partitions, where M6 has room; in run 119
+they ran through the wires into the partitions' pins, and the router had
+drawn 152 um of the clk_core trunk on M4 at the least width, which made it
+about 50 ps slow and broke four of the project's own targets. All four now
+pass. The bump feed points of the top's drop analysis were also corrected
+(runs 119 and 120 had put the VSS pads east of the middle one strap off
+their array).
 
-- Partition: SIGNOFF OPEN, with every check passed and the die-area goal
-  open (listed). Mutants pass with the partition's port bench, listed as an
-  extra bench (30 of 30); the locked bench alone catches 25 of 30, and only
-  that counts at a release.
-- Top: every check passes but the die-area goal (listed, open) and levels,
-  which is open with the partition. The whole run ended SIGNOFF FAIL only
-  because gatesim, power and ir still had pending rows from release 1.1;
-  with the rows removed the three pass when run again.
-- Own scripts: scan shift, four-state simulation, power, the gate-level
-  bench in the simulator and the top's drop pass. The clock-path slew
-  (120.0 ps against 100 ps), the trunk split (gates up to 291.0 ps against
-  260 ps, partition ports up to 322.6 ps against 290 ps), the regional gates'
-  spread at FF (25.2 ps against 25 ps) and flat hold in shift mode at FF
-  (-36.1 ps) miss, all from a clk_core trunk about 50 ps slower than at
-  release 1.1, whose wide wires now run jogged through the wires into the
-  partitions' pins. signoff/pending lists them.
+The figures below are from run 120 on the layouts of commit 6489f4c (the
+partition's layout is run 119's, rebuilt byte for byte), with the feed
+points of commit ee4424f, unless another run is named. The whole runs
+ended as follows:
+
+- Partition (run 119, layout unchanged since): SIGNOFF OPEN, with every
+  check passed and the die-area goal open (listed). Mutants pass with the
+  partition's port bench, listed as an extra bench (30 of 30); the locked
+  bench alone catches 25 of 30, and only that counts at a release.
+- Top (run 120): SIGNOFF OPEN, with 28 checks passed, the die-area goal
+  open (listed) and levels open with the partition. Setup holds by
+  +24.7 ps at SS and hold by +16.5 ps.
+- Own scripts: scan shift, four-state simulation, flat timing, clock
+  insertion and skew, the trunk report, clock-path slew, power, the
+  gate-level bench in the simulator and the top's drop pass. The top's own
+  cells miss release 1.1's idle target (18.20% against 15%, listed).
 
 So main is not signed off and is not a release. Release 1.0 is commit
 4acfd70 (tag v1.0), which passed the release run at both levels (runs/100).
@@ -95,9 +100,17 @@ What changed after 1.1 (run 119):
 - Flow: the partition's die is held at 102.222 um wide so that the top's M9
   strap pairs find a gap between partitions; its egress ports stand west and
   its input ports east of the clock ports; the channels between partitions
-  carry soft placement blockages; M6 stays clear 4 um below the partitions;
-  a clock net that steps onto M7 is routed again; the ECO buffers a
-  port-driven net at its driver.
+  carry soft placement blockages; a clock net that steps onto M7 is routed
+  again; the ECO buffers a port-driven net at its driver.
+
+What changed in run 120:
+
+- Flow: the top's clock trunks run 40 um (clk_core) and 44 um (clk_pcie)
+  below the partitions and are routed ahead of other nets; the clk_fab
+  multiplexer stands beside its pin; the M6 strip of run 119 under the
+  partitions is gone.
+- Bump feed points: only full-height M9 straps carry pads, so both rails
+  have 108 pads on the specification's array.
 
 The top's own cells miss release 1.1's 15% idle target at 17.89% (17.74% at
 release 1.1) after three attempts (runs 111 to 113), and signoff/pending
@@ -111,44 +124,41 @@ The targets and the measured results are listed below.
 |---|---|---|---|
 | Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window, under the bench's write order, all 13 other orders and all 30 simulator seeds (release 1.1: 31.973 to 31.976 under 9 of 13 orders and 8 of 30 seeds) | met | bench `test=workload`, `make bench-orders`, `make bench-seeds`, runs/119 |
 | Whole sign-off, partition, both modes | SIGNOFF OPEN: 27 passed, die-area goal open (listed); setup +25.2 ps at SS, hold +9.0 ps | open (outline) | runs/119 |
-| Whole sign-off, top, both modes | SIGNOFF FAIL: 25 passed; gatesim, power and ir ended only on their stale pending rows, which were removed, and pass when run again; levels is open with the partition; die-area goal open (listed); setup +39.2 ps at SS, hold +2.7 ps | open (outline) | runs/119 |
+| Whole sign-off, top, both modes | SIGNOFF OPEN: 28 passed; levels open with the partition; die-area goal open (listed); setup +24.7 ps at SS, hold +16.5 ps | open (outline) | runs/120 |
 | Die area as locked (20,060 um2 partition, 174,240 um2 top) | 20,700 um2 (102.222 x 202.500 um) and 179,395 um2 (482.166 x 372.060 um) | missed, listed | runs/119 |
-| Utilisation 53% partition, 52% top; channels 12 um or less | 54.7%, 52.1% placed (the floorplan check allows two points); 10.10 um | met within two points | runs/119 |
-| Top's own cells idle at most 15% of their full load (release 1.1) | 17.89%: 1.962 mW idle of 10.966 mW (1.1: 17.74%; 1.0: 52.05%) | missed, listed | runs/112, runs/113, runs/119 |
-| Engine idle below 1.0's 8.21%, and at most 15% (specification) | 2.86%: 2.377 mW of 83.222 mW (one partition 0.104 of 18.064 mW) | met | runs/119 |
-| Top's own full load at most 2% above 1.0's | 10.966 mW against 12.213 mW (-10.2%) | met | runs/119 |
-| Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.79% / 99.69%, branches 99.32% / 99.35% | met | runs/119 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 with its port bench, 25 of 30 with the locked bench alone, which is what binds at a release; 20 of 20; top 28 of 30, 19 of 20 | met; at a release missed at the partition | runs/119 |
-| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.33%; top 1.89% / 1.59% by the command, 1.72% / 1.73% by `make ir-top` | met | runs/119 |
-| Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +17.6 ps; hold +9.05 ps at FF in functional mode, -36.1 ps at FF in shift mode (top's register block into the partitions) | missed in shift mode, listed | runs/119 |
-| Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/119 |
-| Insertion at most 600 ps, clk_core and clk_pcie | 559.9 ps and 476.6 ps at SS | met | runs/119 |
-| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin | 77.0 ps across; 35.4 ps in the top, 53.7 ps in each partition | met | runs/119 |
-| Regional gates within 25 ps of one another | 23.6 ps (clk_core) and 18.5 ps (clk_pcie) at SS; 25.2 ps (clk_core) at FF | missed at FF, listed | runs/119 |
-| Partition-internal insertion 300 ps at most, equal in all four placements | 237.4 ps (clk_core), the four within 0.4 ps | met | runs/119 |
-| Trunk split (gates 260 ps, ports 290 ps, partition tree 280 ps) | clk_core gates up to 291.0 ps, ports up to 322.6 ps; clk_pcie 248.1 and 271.5 ps | missed on clk_core, listed | runs/119 |
-| Clock-path slew at most 100 ps, both levels, both modes, SS and FF | partition 72.9 ps; top 120.0 ps at SS on clk_core_west_1_buffer/A | missed at the top, listed | runs/119 |
-| SLVT at most 28% of cells | partition 6.0%, top 8.5% | met | runs/119 |
-| Scan: shift through every chain, each leaf gate opened by scan_en | shift passes through all 20 chains of the top's netlist with the partitions | met | runs/119 |
-| Four-state simulation | passes | met | runs/119 |
-| Top routing M1 to M7, every third M7 track reserved, no clock on M7 | 0 router markers; no clock wire on M7 after two rounds of rerouting | met | runs/119 |
+| Utilisation 53% partition, 52% top; channels 12 um or less | 54.7%, 52.1% placed (the floorplan check allows two points); 10.10 um | met within two points | runs/119, runs/120 |
+| Top's own cells idle at most 15% of their full load (release 1.1) | 18.20%: 1.944 mW idle of 10.681 mW (1.1: 17.74%; 1.0: 52.05%) | missed, listed | runs/112, runs/113, runs/120 |
+| Engine idle below 1.0's 8.21%, and at most 15% (specification) | 2.84%: 2.359 mW of 82.937 mW (one partition 0.104 of 18.064 mW) | met | runs/120 |
+| Top's own full load at most 2% above 1.0's | 10.681 mW against 12.213 mW (-12.5%) | met | runs/120 |
+| Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.79% / 99.69%, branches 99.32% / 99.35% | met | runs/119, runs/120 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 with its port bench, 25 of 30 with the locked bench alone, which is what binds at a release; 20 of 20; top 28 of 30, 19 of 20 | met; at a release missed at the partition | runs/119, runs/120 |
+| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.33% (run 119); top 1.89% / 1.67% by the command, 1.71% / 1.73% by `make ir-top` | met | runs/119, runs/120 |
+| Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +17.6 ps; hold +9.05 ps at FF in functional mode, +1.88 ps at FF in shift mode | met | runs/120 |
+| Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/120 |
+| Insertion at most 600 ps, clk_core and clk_pcie | 511.2 ps and 490.6 ps at SS | met | runs/120 |
+| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin | 56.4 ps across; 23.7 ps in the top, 53.7 ps in each partition | met | runs/120 |
+| Regional gates within 25 ps of one another | 2.0 ps (clk_core) and 2.3 ps (clk_pcie) at SS; 0.5 and 2.0 ps at FF | met | runs/120 |
+| Partition-internal insertion 300 ps at most, equal in all four placements | 237.3 ps (clk_core), the four within 0.3 ps | met | runs/120 |
+| Trunk split (gates 260 ps, ports 290 ps, partition tree 280 ps) | clk_core gates up to 242.0 ps, ports up to 273.1 ps; clk_pcie 241.8 and 265.4 ps; partition tree 237.3 ps | met | runs/120 |
+| Clock-path slew at most 100 ps, both levels, both modes, SS and FF | partition 72.9 ps; top 77.1 ps at SS | met | runs/120 |
+| SLVT at most 28% of cells | partition 6.0%, top 7.8% | met | runs/120 |
+| Scan: shift through every chain, each leaf gate opened by scan_en | shift passes through all 20 chains of the top's netlist with the partitions | met | runs/120 |
+| Four-state simulation | passes | met | runs/120 |
+| Top routing M1 to M7, every third M7 track reserved, no clock on M7 | 0 router markers; no clock wire on M7 after one round of rerouting (the clk_pcie port net) | met | runs/120 |
 
 Closed: items a to e of release 1.1 (standalone constraints, the partition's
 loadless cells, run records with relative commands, the review's wording,
 the clock-path slew limit); the leaf gates with their review, proofs and
 layout; the release run of 1.1 (run 117); the egress's missed cycle, with
 its specification change, review, RTL, benches and both layouts (run 119),
-so that the top's gatesim, power and ir checks pass. Open: the locked
+so that the top's gatesim, power and ir checks pass; the clk_core trunk of
+the new top layout, with the trunk split, clock-path slew, the regional
+gates' spread at FF and flat hold in shift mode (run 120). Open: the locked
 die-area goals, which the outlines of the present RTL exceed; the top's own
-15% idle target; the clk_core trunk of the new top layout (trunk split,
-clock-path slew, the regional gates' spread at FF and flat hold in shift
-mode); the partition's mutant bar with the locked bench alone. A release run
-is not made until these close.
+15% idle target; the partition's mutant bar with the locked bench alone. A
+release run is not made until these close.
 
-Known weaknesses: the top's own idle ratio (above). The clk_core trunk of
-run 119's top layout runs through the wires into the partitions' pins and is
-drawn jogged and tapered there, which costs about 50 ps against release 1.1
-and causes the four trunk misses above. In the partition's port bench a
+Known weaknesses: the top's own idle ratio (above). In the partition's port bench a
 chunk of matches of exactly 8 bytes from history, with no literals, runs at
 7.946 bytes a cycle (specification 2.4); the workload's sequences run at
 8.000. A chunk whose output ends part-way into a line costs its channel
@@ -156,16 +166,19 @@ chunk of matches of exactly 8 bytes from history, with no literals, runs at
 mutant score with the locked bench alone is 25 of 30, and two of the five
 survivors are caught by the port bench only by its rate check. The mutant
 score of the top meets its bar with little margin. The func
-views still bound scan_out's functional path by construction (scan_out[10]
-missed its 1,000 ps bound by 139.3 ps at release 1.1, since the arc holds
-the insertion; not read again in run 119). In shift mode the views read the
-scan_out ports up to 63 ps pessimistic against flat timing (release 1.1). A
+views still bound scan_out's functional path by construction (scan_out[4]
+misses its 1,000 ps bound by 224.1 ps when the top's view is read alone at
+SS, since the arc holds the insertion; run 120). In shift mode the views
+read the scan_out ports up to 62 ps pessimistic against flat timing (run
+120). In shift mode the nine regional gates, all on scan_clk, lie 25.6 ps
+apart at SS in the flow's trunk report; no target applies there, and flat
+hold in shift mode holds (run 120). A
 reset's asynchronous assertion can reach a closed leaf gate's latch at its
 clock edge; the registers behind a closed gate hold data equal to their
 output, so a runt edge reloads what they hold (review R21). The reorder
 macros' power in sign-off is the model's own 3.55 mW plus the
-specification's 1.0 mW. The hand-off views and integration notes are those
-of release 1.1's layouts; `make handoff` was not run on run 119's layouts.
+specification's 1.0 mW. The hand-off views and the integration notes come
+from `make handoff` on run 120's layouts.
 
 ## Test command
 
@@ -185,7 +198,8 @@ clean clone of commit b91ac01 (release 1.1's work, with the unit proofs) in
 16 minutes 15 seconds, in a clean clone of commit e23921a (after release
 1.1's release run) in 15 minutes 29 seconds, and in a clean clone of commit
 1b06592 (run 119) in 20 minutes 36 seconds, beside a whole sign-off run of
-the partition.
+the partition, and in a clean clone of commit ff76e35 (run 120) in 17
+minutes 3 seconds, beside the last part of the top's whole run.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
