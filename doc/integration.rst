@@ -170,9 +170,10 @@ slack through every port and the same worst slack as from the original.
 
 The reference pins are chosen at SS on the extracted wires, as sign-off
 chooses them, and one file serves every corner. At FF the top's reference
-registers lie 1.2 ps (clk_core), 7.1 ps (clk_pcie) and 0.5 ps (clk_fab) from
-the FF mean arrival, so a budget timed at FF from the standalone file can
-differ from sign-off's by that much.
+registers of release 1.1 lay 1.2 ps (clk_core), 7.1 ps (clk_pcie) and 0.5 ps
+(clk_fab) from the FF mean arrival, so a budget timed at FF from the
+standalone file can differ from sign-off's by about that much. These offsets
+were not read again on the layouts of run 120.
 
 4. Layers and reserved tracks
 =============================
