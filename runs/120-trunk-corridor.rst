@@ -237,6 +237,9 @@ the corrected ones it is 1.67%, with its worst point at u_channel3.
   The top's own cells idle at 18.20% against release 1.1's 15% (listed).
 - CI passed in a clean clone of commit ff76e35 with an empty HOME, in 17
   minutes 3 seconds, beside the last part of the top's whole run.
-- Not run: a release run, and a whole run of the partition, whose layout is
-  unchanged. The top's layout was not rebuilt from a clean clone in this
-  run; the partition's was rebuilt byte for byte in the same checkout.
+- Both layouts were rebuilt from a clean clone of commit 5cc5580 with
+  build/ empty, as the first step of run 121's release run, and came out
+  byte for byte the same (final DEF md5 7ec878a5... and 1bf301dc..., GDS
+  377a4ba7... and fa5593a9..., partition LEF 6ee39c01...).
+- Not run here: a whole run of the partition, whose layout is unchanged
+  (run 121's release run makes one).
