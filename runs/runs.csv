@@ -66,3 +66,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 119-second-input-line,dce_top,signoff,0.0392,0.0,0.0027,4,0,4307.6
 120-trunk-corridor,dce_top,global route,,,,11,,
 120-trunk-corridor,dce_top,signoff,0.0247,0.0,0.0165,11,0,4163.9
+121-release-run,dce_channel,release,0.0252,0.0,0.0090,,0,8412.5
+121-release-run,dce_top,release,0.0247,0.0,0.0165,11,0,4163.9

@@ -64,6 +64,14 @@ ended as follows:
   gate-level bench in the simulator and the top's drop pass. The top's own
   cells miss release 1.1's idle target (18.20% against 15%, listed).
 
+Run 121 made the release run of main, `make signoff
+SIGNOFF_FLAGS=--release`, in a clean clone of commit 5cc5580. Both layouts
+came out byte for byte as above, and every recorded figure matched
+runs/signoff.csv. The partition ended SIGNOFF FAIL on its mutants (25 of 30
+with the locked bench alone, bar 85%) and its die-area goal, and the top
+SIGNOFF FAIL on its die-area goal and levels; every other check passed (27
+and 29). The target's own scripts had not ended at landing (runs/121).
+
 So main is not signed off and is not a release. Release 1.0 is commit
 4acfd70 (tag v1.0), which passed the release run at both levels (runs/100).
 It stays buildable: `git checkout 4acfd70`, then `make signoff`.
@@ -156,7 +164,7 @@ the new top layout, with the trunk split, clock-path slew, the regional
 gates' spread at FF and flat hold in shift mode (run 120). Open: the locked
 die-area goals, which the outlines of the present RTL exceed; the top's own
 15% idle target; the partition's mutant bar with the locked bench alone. A
-release run is not made until these close.
+release run cannot pass until these close (run 121).
 
 Known weaknesses: the top's own idle ratio (above). In the partition's port bench a
 chunk of matches of exactly 8 bytes from history, with no literals, runs at
