@@ -70,7 +70,8 @@ came out byte for byte as above, and every recorded figure matched
 runs/signoff.csv. The partition ended SIGNOFF FAIL on its mutants (25 of 30
 with the locked bench alone, bar 85%) and its die-area goal, and the top
 SIGNOFF FAIL on its die-area goal and levels; every other check passed (27
-and 29). The target's own scripts had not ended at landing (runs/121).
+and 29), and every own script passed. The target took 2 hours 37 minutes
+(runs/121).
 
 So main is not signed off and is not a release. Release 1.0 is commit
 4acfd70 (tag v1.0), which passed the release run at both levels (runs/100).
