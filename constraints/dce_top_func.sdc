@@ -92,8 +92,9 @@ set_output_delay {*}$outside -min 0    $register_outputs
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and released through a synchroniser,
-# so its pin is bounded to one period of its own clock and has no hold check.
+# Each reset pin is asserted without regard to any clock and feeds only the
+# first stages of synchronisers, so it is bounded to one period of its own
+# clock and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports pcie_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports fab_rst_n]

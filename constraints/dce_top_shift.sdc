@@ -56,8 +56,8 @@ set_output_delay {*}$outside -min 0    $shift_outputs
 # Resets
 # ------------------------------------------------------------------------------
 
-# The resets stay asynchronous in shift mode, with one scan period as bound and
-# no hold check.
+# The reset pins stay unrelated to scan_clk in shift mode, with one scan period
+# as bound and no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n pcie_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pcie_rst_n fab_rst_n}]
 set_input_delay 0 -clock scan_clk [get_ports {core_rst_n pcie_rst_n fab_rst_n}]

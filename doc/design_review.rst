@@ -235,11 +235,13 @@ their record under runs/.
        clock edge and can pass a runt pulse to registers that must hold
        through that reset (the AXI link state at a core reset).
      - low
-     - Not changed: while the gate is closed every register behind it has its
-       data equal to its output (the proof), so a runt edge loads the value
-       that it holds. Reset assertion is asynchronous by design, as at every
-       synchronously reset flop of the engine.
-     - make equiv-units; listed as a residual weakness in the README
+     - Every synchronised reset is asserted at an edge of its own clock
+       (specification, section 3.4), so the reset terms of a gate's enable
+       are timed paths and never change near the latch's clock edge. While a
+       gate is closed every register behind it has its data equal to its
+       output (the proof), so an edge that passes loads the value it holds.
+     - make equiv-units; flat timing of the enables (runs/122);
+       tb/unit/dce_regs_reset_tb.sv and tb/unit/dce_ingress_reset_tb.sv
    * - R22
      - The register that samples the partitions' ch_in_taken is not named; if
        it were gated without a term for it, a late acknowledge would be lost

@@ -238,9 +238,9 @@ connects to them.
 6. Resets
 =========
 
-The engine has one active-low reset for each clock, listed below. Each is
-asserted asynchronously and released inside the engine through a
-synchroniser.
+The engine has one active-low reset for each clock, listed below. Each may
+be asserted at any time, and a synchroniser in every domain that it reaches
+asserts and releases that domain's reset at edges of its clock.
 
 ============ ========= ======== ============================================
 Reset        Clock     Side     Effect

@@ -35,7 +35,8 @@ scan_clk   10 ns    shift mode only     every scan flop while scan_mode is 1
 ========== ======== =================== ===========================================
 
 Each reset is active low, may be asserted at any time without regard to any
-clock, and is released into each domain through a synchroniser. The effect of
+clock, and reaches each domain through a synchroniser, which asserts and
+releases the domain's reset at edges of its clock. The effect of
 each reset alone is given in the following table.
 
 ============ ======================================================================
@@ -52,11 +53,11 @@ fab_rst_n    The register block returns to its reset values and every register
 ============ ======================================================================
 
 A reset must be asserted for at least 32 ns (8 cycles of clk_fab) with every
-clock running. The derivation is in the specification, section 3.2. After the
+clock running. The derivation is in the specification, section 3.5. After the
 release, each domain leaves reset within 4 cycles of its own clock.
 
 While a reset is asserted, or while either end of a crossing is still in reset,
-no port behind it accepts a transfer. Each rule below takes effect within two
+no port behind it accepts a transfer. Each rule below takes effect within three
 cycles of the port's own clock after the reset pin falls, and ends when the
 port's domain leaves reset. The first cycle after a reset ends is the first in
 which the port's ready may be high again, and a transfer offered in it is

@@ -536,12 +536,17 @@ synchronised into clk_pcie, and closes after the FIFO's read side has drained.
 3.4 Resets
 ----------
 
-There is one active-low reset for each clock domain (core_rst_n, pcie_rst_n,
-fab_rst_n), each asserted asynchronously and released through a synchroniser.
-Flops behind it are reset synchronously, because ASAP7's scan flops have no
-asynchronous reset. Each domain's reset is also synchronised into the other
-domains, and both ends of every crossing are reset when either end's domain
-is reset. The synchronised resets are listed below.
+There is one active-low reset pin for each clock domain (core_rst_n,
+pcie_rst_n, fab_rst_n). Each pin is sampled by a two-flop synchroniser in
+every domain that it reaches, and the synchroniser has no asynchronous clear,
+so every synchronised reset is asserted and released at edges of its own
+clock. This keeps the reset terms off asynchronous timing paths: they reach
+port readies and the next state of registers that they do not reset (the
+register block's transfer state, the AXI slave's burst state), which static
+timing can close only for a launch at a clock edge. Flops are reset
+synchronously, because ASAP7's scan flops have no asynchronous reset. Both
+ends of every crossing are reset when either end's domain is reset. The
+synchronised resets are listed below.
 
 ================ ========= ========================== ===========================
 Signal           Domain    Asserted by                Resets
@@ -563,27 +568,33 @@ rst_fab_hs_n     clk_fab   any of the three           handshake fab ends
 ------------------------
 
 Let t0 be the time at which a reset pin falls and L the time for which it
-stays low. Every synchronised reset falls at t0, because the synchronisers
-clear asynchronously. A flop on an ungated root, or behind a leaf gate of
-section 3.8, is reset by the second edge of its clock after t0, since a reset
-opens a leaf gate directly. A flop behind a regional gate is reset by the
-third, because the gate's enable register is first set by the reset and the
-gate then passes an edge. After the pin rises, a domain first sees the reset released at the
-third edge of its clock, no earlier than t0 + L + 2 periods. The cases that
-bind are listed below.
+stays low. The first stage of each synchroniser takes the pin at the first
+edge of its clock after t0, or at the second where that edge meets the
+pin's setup window, and every synchronised reset falls one edge later. A
+flop on an ungated root, or behind a leaf gate of section 3.8, is reset by
+the third edge of its clock after t0 (the fourth at worst), since a reset
+opens a leaf gate directly. A flop behind a regional gate is reset one edge
+later, because the gate's enable register is first set by the reset and the
+gate then passes an edge. The release takes the same path, so a domain
+first sees the reset released at the third edge of its clock after the pin
+rises, no earlier than t0 + L + 2 periods, and each domain is held in reset
+for about L, give or take one period at each end. The cases that bind are
+listed below.
 
 ======================================= ==================== ==================
 Case                                    Need                 Binds at
 ======================================= ==================== ==================
-handshake: fab end (hs_req) cleared     L + 2 ns > 8 ns      L > 6 ns (7 ns
+handshake: fab end (hs_req) cleared     L + 2 ns > 16 ns     L > 14 ns (15 ns
 before the core samplers run again                           with clock-to-Q)
-egress FIFO read pointer                two clk_pcie edges   L > 4 ns
-window pointers                         two clk_core edges   L > 2 ns
-closed gate passes one edge in reset    two periods          4 ns (clk_pcie)
+egress FIFO read pointer                two clk_pcie edges   L > 6 ns
+closed regional gate passes one edge    two clk_pcie edges   L > 6 ns
+in reset
+window pointers                         two clk_core edges   L > 3 ns
+every synchroniser samples the pin low  one clk_fab period   L > 4 ns
 ======================================= ==================== ==================
 
 The specification's minimum of 32 ns (8 cycles of clk_fab) therefore covers
-every clock, pipeline, gate and handshake with about 25 ns to spare. Each
+every clock, pipeline, gate and handshake with about 17 ns to spare. Each
 domain leaves reset within 3 cycles of its own clock, or 4 where the release
 meets a setup edge.
 

@@ -361,10 +361,22 @@ module dce_channel
       end
     end
 
+`ifndef SYNTHESIS
+    // Checks begin with the first reset, because after power-up the
+    // synchronised resets take two edges to assert.
+    bit checks_on = 1'b0;
+
+    always @(posedge clk_core) begin
+      if (rst_core_n === 1'b0) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     in_flight_bounded : assert property (
-      @(posedge clk_core) disable iff (!rst_core_n || !rst_status_n)
+      @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || rst_status_n !== 1'b1 || !checks_on)
       !(started && (in_flight == 4'd15) && !finished)
     );
+`endif
 
   end
 
@@ -402,10 +414,17 @@ module dce_channel
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_hs_n) begin
-      hs_ack   <= 1'b0;
-      hs_rdata <= 32'h0;
+      hs_ack <= 1'b0;
     end else if (request_open) begin
-      hs_ack   <= ~hs_ack;
+      hs_ack <= ~hs_ack;
+    end
+  end
+
+  // The read value has no reset. A core or pcie reset reaches this end some
+  // cycles before the register block, which may still be taking the value of
+  // an acknowledge sent just before the reset.
+  always_ff @(posedge clk_core) begin
+    if (request_open) begin
       hs_rdata <= read_value;
     end
   end

@@ -606,14 +606,24 @@ module dce_dispatch
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  // Checks begin with the first reset, because after power-up the
+  // synchronised resets take two edges to assert.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_check
-    a_release_step : assert property (@(posedge clk) disable iff (!rst_n)
+    a_release_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $past(rst_n) |-> $countones(release_gray[s] ^ $past(release_gray[s])) <= 1)
       else $error("release pointer of stream %0d moved more than one step", s);
   end
 
   for (genvar n = 0; n < NUM_CHANNELS; n++) begin : g_channel_check
-    a_gate_on : assert property (@(posedge clk) disable iff (!rst_n)
+    a_gate_on : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       ch_in_valid[n] |-> ch_gate_on[n])
       else $error("quarter sent to channel %0d with its gate closed", n);
   end

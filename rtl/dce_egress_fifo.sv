@@ -432,16 +432,35 @@ module dce_egress_fifo
   // Assertions
   // ===========================================================================
 
+`ifndef SYNTHESIS
+  // Checks begin with the first reset, because after power-up the
+  // synchronised resets take two edges to assert.
+  bit core_checks_on = 1'b0;
+  bit pcie_checks_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_pcie) begin
+    if (rst_pcie_n === 1'b0) begin
+      pcie_checks_on <= 1'b1;
+    end
+  end
+
   // Each pointer moves by at most one Gray step per cycle of its own clock.
   write_gray_step : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n || !rst_check_n)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || rst_check_n !== 1'b1 || !core_checks_on)
     !$past(rst_core_n) || (write_gray == $past(write_gray)) || (write_gray == gray_next($past(write_gray)))
   );
 
   read_gray_step : assert property (
-    @(posedge clk_pcie) disable iff (!rst_pcie_n)
+    @(posedge clk_pcie) disable iff (rst_pcie_n !== 1'b1 || !pcie_checks_on)
     !$past(rst_pcie_n) || (read_gray == $past(read_gray)) || (read_gray == gray_next($past(read_gray)))
   );
+`endif
 
   // A chunk's end is taken with or after its last word and before the next
   // chunk's first word, and end_empty says whether it had a word.
@@ -457,10 +476,11 @@ module dce_egress_fifo
     end
   end
 
-  // Assertions are also held off by the partition's own reset input, which
-  // acts at once, while the local copy above still holds a random start value.
+  // The partition's reset input also holds these off, since it reaches the
+  // checks one edge ahead of the local copy.
+`ifndef SYNTHESIS
   first_word_after_end : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n || !rst_check_n)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || rst_check_n !== 1'b1 || !core_checks_on)
     !(word_take && out_first) || !chunk_open
   );
 
@@ -468,24 +488,25 @@ module dce_egress_fifo
   // earlier end still waits for the held register. The copy engine gives an
   // end only while out_ready is high, which rules that out.
   end_not_lost : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n || !rst_check_n)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || rst_check_n !== 1'b1 || !core_checks_on)
     !(end_valid && pending_end && !end_resolve)
   );
 
   end_with_ready : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n || !rst_check_n)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || rst_check_n !== 1'b1 || !core_checks_on)
     !end_valid || out_ready
   );
 
   // The next end resolves only after the marked line has taken its CRC.
   crc_sampled_once : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n || !rst_check_n)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || rst_check_n !== 1'b1 || !core_checks_on)
     !end_resolve || (crc_wait == 2'b00)
   );
 
   empty_end_agrees : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n || !rst_check_n)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || rst_check_n !== 1'b1 || !core_checks_on)
     !end_take || (end_empty == !(chunk_open || word_take))
   );
+`endif
 
 endmodule

@@ -400,22 +400,36 @@ module dce_ingress
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  // Checks begin with the first reset, because after power-up the
+  // synchronised resets take two edges to assert.
+  bit checks_on      = 1'b0;
+  bit link_checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_link_n === 1'b0) begin
+      link_checks_on <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_check
-    a_frontier_step : assert property (@(posedge clk) disable iff (!rst_n)
+    a_frontier_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $past(rst_n) |-> $countones(frontier_gray[s] ^ $past(frontier_gray[s])) <= 1)
       else $error("frontier of stream %0d moved more than one step", s);
 
-    a_freed_step : assert property (@(posedge clk) disable iff (!rst_n)
+    a_freed_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $past(rst_n) |-> $countones(freed_gray[s] ^ $past(freed_gray[s])) <= 1)
       else $error("freed pointer of stream %0d moved more than one step", s);
 
-    a_land_free : assert property (@(posedge clk) disable iff (!rst_n)
+    a_land_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(free_go[s] && rob_write
         && {rob_addr, rob_group} == {3'(s), freed_bin[s][SLOT_BITS-1:0]}))
       else $error("landing and free of one slot of stream %0d", s);
   end
 
-  a_resp_room : assert property (@(posedge clk) disable iff (!rst_link_n)
+  a_resp_room : assert property (@(posedge clk) disable iff (rst_link_n !== 1'b1 || !link_checks_on)
     resp_push |-> (resp_count != 3'(RESP_DEPTH)) || resp_pop)
     else $error("write response queue overflow");
 `endif

@@ -1,6 +1,6 @@
 // =============================================================================
 // dce_reset_sync.sv
-// Reset synchroniser, asynchronous assert and synchronous release
+// Reset synchroniser, assert and release on clock edges
 // =============================================================================
 
 module dce_reset_sync (
@@ -12,14 +12,12 @@ module dce_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // No asynchronous clear: the output must change only at edges of clk,
+  // because it reaches port outputs and the next state of registers that it
+  // does not reset.
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
   end
 
   assign sync_rst_n = stage2;

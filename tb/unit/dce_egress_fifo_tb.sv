@@ -500,9 +500,18 @@ module dce_egress_fifo_tb;
   // Resets in mid-traffic
   // ---------------------------------------------------------------------------
 
-  // Chunks in flight are dropped, so their expected lines go too.
-  always @(negedge reset_request_n) begin
+  // Chunks in flight are dropped, so their expected lines go once both sides
+  // are in reset, and their ends when the write side is. A line that leaves
+  // before then was written before the reset and still counts.
+  logic both_in_reset;
+
+  assign both_in_reset = !rst_core_n && !rst_pcie_n;
+
+  always @(posedge both_in_reset) begin
     expected_lines.delete();
+  end
+
+  always @(negedge rst_core_n) begin
     expected_done.delete();
   end
 
