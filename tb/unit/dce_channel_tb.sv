@@ -136,6 +136,7 @@ module dce_channel_tb;
   int          chunks     [2];
   int          failures   [2];
   logic [31:0] last_crc   [2];
+  logic [3:0]  last_code  [2];
   int          errors;
   int          lines_checked;
 
@@ -210,33 +211,62 @@ module dce_channel_tb;
       position++;
       if (literals == 15) begin
         do begin
+          if (position >= body_length) begin
+            code = 4'd10;
+            break;
+          end
           extension = body[position];
           position++;
           literals += extension;
         end while (extension == 255);
+        if (code != 4'd0) begin
+          break;
+        end
       end
       for (int i = 0; i < literals; i++) begin
+        if (position >= body_length) begin
+          code = 4'd10;
+          break;
+        end
         output_bytes[written] = body[position];
         history[stream][history_length[stream]] = body[position];
         history_length[stream]++;
         written++;
         position++;
       end
-      if (position >= body_length) begin
+      if (code != 4'd0 || position >= body_length) begin
+        break;
+      end
+      if (position + 2 > body_length) begin
+        code = 4'd10;
         break;
       end
       offset = body[position] | (body[position + 1] << 8);
       position += 2;
+
+      // Offset before the extension bytes, so a bad offset hides a cut length
+      if (offset == 0 || offset > 4096) begin
+        code = 4'd8;
+        break;
+      end
+      if (offset > history_length[stream]) begin
+        code = 4'd9;
+        break;
+      end
+
       if (match_length == 19) begin
         do begin
+          if (position >= body_length) begin
+            code = 4'd10;
+            break;
+          end
           extension = body[position];
           position++;
           match_length += extension;
         end while (extension == 255);
-      end
-      if (offset == 0 || offset > 4096) begin
-        code = 4'd8;
-        break;
+        if (code != 4'd0) begin
+          break;
+        end
       end
       for (int i = 0; i < match_length; i++) begin
         output_bytes[written] = history[stream][history_length[stream] - offset];
@@ -319,7 +349,8 @@ module dce_channel_tb;
       expected[stream].push_back(line);
     end
     chunks[stream]++;
-    last_crc[stream] = chunk_crc;
+    last_crc[stream]  = chunk_crc;
+    last_code[stream] = code;
     body_length = 0;
   endtask
 
@@ -580,6 +611,65 @@ module dce_channel_tb;
     check_register(0, 3, {16'(failures[0]), 16'(chunks[0])}, "STREAM_COUNT after the restart");
     check_register(0, 2, last_crc[0], "STREAM_CRC after the restart");
     check_register(0, 1, {6'b0, 10'(stream_length[0] / 64), 8'b0, ERR_MAGIC, 4'b0}, "STREAM_STATUS after the restart");
+
+    // One literal or ten, a match nibble of 15 and a body that ends before
+    // the match length does. A bad offset gives its own code and a good one
+    // gives code 10, since the offset is judged before the extension bytes.
+    for (int shape = 0; shape < 3; shape++) begin
+      int          literals;
+      int          extensions;
+      int          offsets [5];
+      logic [3:0]  codes [5];
+      int          stream;
+      int          compressed;
+      int          destination;
+      literals   = (shape == 2) ? 10 : 1;
+      extensions = (shape == 0) ? 0 : 1;
+      offsets    = '{(shape == 0) ? 424 : 1448, 0, 4097, literals, literals + 1};
+      codes      = '{ERR_OFFSET_HIST, ERR_OFFSET_RANGE, ERR_OFFSET_RANGE, ERR_OVERRUN, ERR_OFFSET_HIST};
+      for (int pick = 0; pick < 5; pick++) begin
+        stream = (5 * shape + pick) % 2;
+        put_byte(8'((literals << 4) | 15));
+        for (int i = 0; i < literals; i++) begin
+          put_byte(8'("a" + i));
+        end
+        put_byte(8'(offsets[pick]));
+        put_byte(8'(offsets[pick] >> 8));
+        repeat (extensions) put_byte(8'hFF);
+        compressed  = body_length;
+        destination = 'h8000 + 16 * (5 * shape + pick);
+        add_chunk(stream, 900, DEST_BITS'(destination), 1'b1);
+        if (last_code[stream] != codes[pick]) begin
+          $error("bench model gives code %0d for C = %0d, L = %0d, offset %0d, the interface %0d",
+                 last_code[stream], compressed, literals, offsets[pick], codes[pick]);
+          errors++;
+        end
+
+        fork
+          begin
+            wait (expected[stream].size() == 0);
+            repeat (50) @(posedge clk_core);
+          end
+          begin
+            #5us;
+            $error("timeout on C = %0d, L = %0d, offset %0d: %0d lines still expected",
+                   compressed, literals, offsets[pick], expected[stream].size());
+            errors++;
+          end
+        join_any
+        disable fork;
+
+        register_access(1'b0, stream, 1, 32'h0, value);
+        if (value !== {6'b0, 10'(stream_length[stream] / 64), 8'b0, codes[pick], 4'b0}) begin
+          $error("stream %0d, C = %0d, L = %0d, offset %0d: STREAM_STATUS %h with ERROR %0d, expected ERROR %0d",
+                 stream, compressed, literals, offsets[pick], value, value[7:4], codes[pick]);
+          errors++;
+        end
+        check_register(stream, 2, last_crc[stream], $sformatf("STREAM_CRC at offset %0d", offsets[pick]));
+        check_register(stream, 3, {16'(failures[stream]), 16'(chunks[stream])},
+                       $sformatf("STREAM_COUNT at offset %0d", offsets[pick]));
+      end
+    end
 
     $display("CHANNEL: %0d lines checked, chunks %0d and %0d", lines_checked, chunks[0], chunks[1]);
     if (errors == 0) begin
