@@ -273,6 +273,14 @@ Code  Found                                       Pushed
 After END the rest of the body up to C is discarded and the next header is
 read at the following line.
 
+When the body ends after a match's offset but before its length is complete
+(a match nibble of 15 with the offset as the body's last bytes, or extension
+bytes that run past C), END carries code 10 and the match's offset. Every
+other END carries an offset of 0. The check stage compares that offset with
+the stream's valid history after the sequence's literals and reports code 9
+in place of 10 when the offset lies beyond it. Code 8 is still found by the
+parser, so a bad offset always gives 8 or 9 ahead of 10.
+
 A literal run is split only into pieces of at least 8 literals, or a piece
 that ends the body, and the parser waits for the next line rather than push a
 shorter piece. A piece of 16 shrinks to 8 when the literal queue has room for

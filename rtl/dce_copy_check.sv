@@ -130,10 +130,18 @@ module dce_copy_check
   // ---------------------------------------------------------------------------
 
   logic [3:0] end_code;
+  logic       end_offset_bad;
+
+  // An END carries an offset only for a match that the body's end cut off.
+  // Its offset was read before the cut, so code 9 goes ahead of the parser's
+  // code.
+  assign end_offset_bad = cmd_offset > hist_now;
 
   always_comb begin
     if (chunk_error != ERR_NONE) begin
       end_code = chunk_error;
+    end else if (end_offset_bad) begin
+      end_code = ERR_OFFSET_HIST;
     end else if (cmd_error != ERR_NONE) begin
       end_code = cmd_error;
     end else if (chunk_room != 17'd0) begin

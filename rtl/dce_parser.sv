@@ -83,6 +83,7 @@ module dce_parser
   logic [3:0]               match_nibble;
   logic [15:0]              match_offset;
   logic [4:0]               held_lits;
+  logic                     match_cut;
   logic [3:0]               end_code;
 
   logic [16:0]              ext_total;
@@ -261,6 +262,7 @@ module dce_parser
   logic        seq_take;
   logic        seq_has_offset;
   logic        seq_match;
+  logic        seq_cut;
   logic [4:0]  seq_push_lits;
   logic [3:0]  seq_end_code;
   logic [15:0][15:0] pair_value;
@@ -336,6 +338,7 @@ module dce_parser
   // Body end inside the step
   always_comb begin
     seq_has_offset = 1'b1;
+    seq_cut        = 1'b0;
     seq_push_lits  = seq_lits;
     seq_end_code   = ERR_NONE;
     if (seq_ending) begin
@@ -350,6 +353,7 @@ module dce_parser
         seq_has_offset = 1'b0;
         seq_end_code   = ERR_OVERRUN;
       end else if (seq_nibble == 4'd15) begin
+        seq_cut        = 1'b1;
         seq_end_code   = ERR_OVERRUN;
       end else begin
         seq_end_code   = ERR_LAST_MATCH;
@@ -522,6 +526,7 @@ module dce_parser
   logic [3:0]      match_nibble_next;
   logic [15:0]     match_offset_next;
   logic [4:0]      held_lits_next;
+  logic            match_cut_next;
   logic [3:0]      end_code_next;
   logic            take_cur;
   logic            cmd_push;
@@ -547,6 +552,7 @@ module dce_parser
     match_nibble_next = match_nibble;
     match_offset_next = match_offset;
     held_lits_next    = held_lits;
+    match_cut_next    = match_cut;
     end_code_next     = end_code;
     take_cur          = 1'b0;
     cmd_push          = 1'b0;
@@ -568,8 +574,9 @@ module dce_parser
     // the write stage without the match, and the step decided since then
     // is dropped.
     if (offset_error) begin
-      state_next    = ST_END;
-      end_code_next = ERR_OFFSET_RANGE;
+      state_next     = ST_END;
+      end_code_next  = ERR_OFFSET_RANGE;
+      match_cut_next = 1'b0;
     end else begin
       case (state)
 
@@ -599,21 +606,24 @@ module dce_parser
               push_payload    = {29'd0, offset_value[12:0], seq_match ? 17'(seq_nibble) + 17'd4 : 17'd0, 12'd0, seq_push_lits};
               offset_check    = seq_has_offset;
               take_cur = seq_take;
+              if (seq_nibble == 4'd15) begin
+                match_offset_next = offset_value;
+              end
               if (seq_ending) begin
                 remaining_next = 17'd0;
                 state_next     = ST_END;
                 end_code_next  = seq_end_code;
+                match_cut_next = seq_cut;
               end else begin
                 remaining_next = seq_rest;
                 pos_next       = seq_sum;
                 if (seq_nibble == 4'd15) begin
-                  cmd_hold          = seq_push_lits < 5'd8;
-                  held_lits_next    = seq_push_lits < 5'd8 ? seq_push_lits : 5'd0;
-                  match_offset_next = offset_value;
-                  ext_clear         = 1'b1;
-                  state_next        = ST_MEXT;
+                  cmd_hold       = seq_push_lits < 5'd8;
+                  held_lits_next = seq_push_lits < 5'd8 ? seq_push_lits : 5'd0;
+                  ext_clear      = 1'b1;
+                  state_next     = ST_MEXT;
                 end else begin
-                  state_next        = ST_TOKEN;
+                  state_next     = ST_TOKEN;
                 end
               end
             end
@@ -691,8 +701,9 @@ module dce_parser
               end_code_next = ERR_LAST_MATCH;
               state_next    = remaining == 17'(ext_consumed) ? ST_END : ST_TOKEN;
             end else if (remaining == 17'(ext_consumed)) begin
-              state_next    = held_lits != 5'd0 ? ST_HELD : ST_END;
-              end_code_next = ERR_OVERRUN;
+              state_next     = held_lits != 5'd0 ? ST_HELD : ST_END;
+              end_code_next  = ERR_OVERRUN;
+              match_cut_next = 1'b1;
             end
           end
         end
@@ -706,13 +717,17 @@ module dce_parser
           end
         end
 
+        // A match cut off by the body's end after its offset sends the
+        // offset with END, because the check stage must report code 9 for it
+        // ahead of the parser's code 10
         ST_END: begin
           if (cmd_room) begin
-            cmd_push     = 1'b1;
-            push_kind    = KIND_END;
-            push_payload = {72'd0, end_code};
-            chunk_close  = 1'b1;
-            state_next   = remaining == 17'd0 ? ST_HEAD : ST_DISCARD;
+            cmd_push       = 1'b1;
+            push_kind      = KIND_END;
+            push_payload   = {29'd0, match_cut ? match_offset[12:0] : 13'd0, 30'd0, end_code};
+            chunk_close    = 1'b1;
+            match_cut_next = 1'b0;
+            state_next     = remaining == 17'd0 ? ST_HEAD : ST_DISCARD;
           end
         end
 
@@ -751,6 +766,7 @@ module dce_parser
       match_nibble <= 4'd0;
       match_offset <= 16'd0;
       held_lits    <= 5'd0;
+      match_cut    <= 1'b0;
       end_code     <= ERR_NONE;
     end else begin
       state        <= state_next;
@@ -760,6 +776,7 @@ module dce_parser
       match_nibble <= match_nibble_next;
       match_offset <= match_offset_next;
       held_lits    <= held_lits_next;
+      match_cut    <= match_cut_next;
       end_code     <= end_code_next;
       if (head_start) begin
         stream <= head_pick;
