@@ -46,6 +46,7 @@ ci-top:
 	$(MAKE) bench-signoff-top MUTANT_CORES=$(CI_TOP_CORES)
 
 ci-channel:
+	$(MAKE) bench-units
 	$(MAKE) ci-flow
 	$(MAKE) equiv-channel
 	$(MAKE) equiv-units

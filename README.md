@@ -195,7 +195,7 @@ from `make handoff` on run 120's layouts.
 
 It runs the reference model's tests and the case check, then two lanes side
 by side: `signoff run --only lock,design,bench,coverage,mutants` at the top,
-and the flow through global placement of the partition with its constraint,
+and the unit benches (`make bench-units`), the flow through global placement of the partition with its constraint,
 supply, floorplan and scan checks, equivalence of that netlist with the RTL,
 the proofs of the gated top units against release 1.0, dispatch with the
 start rules of run 119 applied as a patch (`make equiv-units`),
