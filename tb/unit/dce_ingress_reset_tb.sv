@@ -7,7 +7,7 @@
 
 // A release in Verilator returns a variable to the value of its own process,
 // so a force followed at once by a release deposits nothing there, and it
-// takes a plain hierarchical write instead. Poppy warns of a second writer on
+// takes a plain hierarchical write instead. The simulator warns of a second writer on
 // such a write, so it keeps the force and release.
 `ifdef VERILATOR
 `define DEPOSIT(TARGET, SOURCE) TARGET = SOURCE;
