@@ -517,6 +517,93 @@ if {[llength $still]} {
   extract
 }
 
+# ------------------------------------------------------------------------------
+# Hold cells on late crossings
+# ------------------------------------------------------------------------------
+
+# Hold repair before detailed routing can leave a chain of hold cells at a D
+# pin that a bounded crossing also reaches, and on the routed wires that
+# crossing can miss its bound (eg_addr[23] of u_channel0 into
+# u_egress.spare[633] by 11.7 ps, run 122). Each endpoint under the ECO's
+# setup target loses the hold cell next to its D pin while its hold slack,
+# in both modes at both corners, keeps the top's hold margin after the
+# cell's delay.
+proc endpoint_slack {pin path_delay mode scene} {
+  set_mode $mode
+  set paths [find_timing_paths -path_delay $path_delay -to [get_pins $pin] -corner $scene]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc late_endpoints {} {
+  set_mode func
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::eco_setup_target] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return $pins
+}
+
+proc hold_cell_at {pin} {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc remove_hold_cell {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return [$in_net getName]
+}
+
+for {set round 1} {$round <= $eco_hold_cell_rounds} {incr round} {
+  set late [late_endpoints]
+  set doomed {}
+  foreach pin $late {
+    set inst [hold_cell_at $pin]
+    if {$inst eq ""} {
+      continue
+    }
+    set hold 1e9
+    foreach {mode scene} {func fast func slow shift shift_fast shift_slow} {
+      set hold [expr {min($hold, [endpoint_slack $pin min $mode $scene])}]
+    }
+    if {$hold >= $top_hold_margin + $eco_hold_cell_delay} {
+      lappend doomed $inst
+    }
+  }
+  set_mode func
+  puts "eco: round $round, [llength $late] late endpoints, [llength $doomed] hold cells taken out"
+  if {![llength $doomed]} {
+    break
+  }
+  global_route -start_incremental
+  set touched_nets {}
+  foreach inst $doomed {
+    dict set touched_nets [remove_hold_cell $inst] 1
+  }
+  reroute {} $touched_nets $results/eco_drc.rpt
+  extract
+}
+
 set antennas [check_antennas -report_file $results/eco_antennas.rpt]
 if {$antennas} {
   error "eco: $antennas antenna violations"

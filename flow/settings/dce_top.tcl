@@ -214,3 +214,11 @@ set eco_hop_length    50.0
 # at SS, up to 382 ps in sign-off, run 076) are buffered in the same stage
 # from this margin, in percent, below the limit.
 set eco_slew_margin   10
+
+# Endpoints under the setup target lose hold cells at their D pins, each
+# only where its hold slack exceeds the hold margin by more than an HB1xp67
+# takes at SS (47 ps at most on these chains, run 122). The stage tries this
+# many rounds.
+set eco_setup_target      20
+set eco_hold_cell_delay   50
+set eco_hold_cell_rounds  3
