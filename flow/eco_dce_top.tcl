@@ -313,7 +313,10 @@ puts "eco: [llength $resized] drivers sized up, [llength $groups] load groups in
 # ahead of a pin leaves its cell as it is. Instances and nets share the
 # netlist's name space, so the new ones take different words, to which the
 # router appends a number.
-proc add_buffer {iterms x y} {
+proc add_buffer {iterms x y {master ""}} {
+  if {$master eq ""} {
+    set master $::eco_buffer
+  }
   set held {}
   set pins {}
   foreach iterm $iterms {
@@ -325,7 +328,7 @@ proc add_buffer {iterms x y} {
     }
     lappend pins [get_pins [pin_name $iterm]]
   }
-  set inst [insert_buffer -buffer_cell $::eco_buffer -load_pins $pins \
+  set inst [insert_buffer -buffer_cell $master -load_pins $pins \
               -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
               -buffer_name eco_scan_buffer_ -net_name eco_scan_net_]
   foreach object $held {
@@ -601,6 +604,37 @@ for {set round 1} {$round <= $eco_hold_cell_rounds} {incr round} {
     dict set touched_nets [remove_hold_cell $inst] 1
   }
   reroute {} $touched_nets $results/eco_drc.rpt
+  extract
+}
+
+# ------------------------------------------------------------------------------
+# Hold on the scan inputs
+# ------------------------------------------------------------------------------
+
+# The scan inputs' budgets count from a reference register that sign-off
+# picks on its own timing. It timed scan_in[17] into u_dispatch.frontier_bin[79]
+# from 25.9 ps later than this stage does and missed hold in shift mode at FF
+# by 2.1 ps (run 122). A scan input's first flop whose hold slack here is
+# under the target gets a hold cell at its scan input pin.
+set_mode shift
+set added_insts {}
+set intended {}
+set touched_nets {}
+foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -group_path_count 100 \
+                -endpoint_path_count 1 -corner shift_fast -slack_max $eco_port_hold_target] {
+  puts [format "eco: %s to %s, hold %.1f ps" [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  lassign [$iterm getAvgXY] found x y
+  dict set touched_nets [[$iterm getNet] getName] 1
+  add_buffer [list $iterm] $x $y $eco_port_hold_cell
+}
+set_mode func
+puts "eco: [llength $added_insts] hold cells on scan inputs"
+if {[llength $added_insts]} {
+  global_route -start_incremental
+  legalise $added_insts
+  reroute $added_insts $touched_nets $results/eco_drc.rpt
   extract
 }
 

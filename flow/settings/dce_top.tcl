@@ -222,3 +222,9 @@ set eco_slew_margin   10
 set eco_setup_target      20
 set eco_hold_cell_delay   50
 set eco_hold_cell_rounds  3
+
+# Scan inputs whose hold slack in shift mode at FF is under this target get
+# a hold cell at their first flop, since sign-off counts their budgets from
+# a reference register up to 26 ps later than the flow (run 122).
+set eco_port_hold_target  45
+set eco_port_hold_cell    HB2xp67_ASAP7_75t_R
