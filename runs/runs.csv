@@ -68,3 +68,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 120-trunk-corridor,dce_top,signoff,0.0247,0.0,0.0165,11,0,4163.9
 121-release-run,dce_channel,release,0.0252,0.0,0.0090,,0,8412.5
 121-release-run,dce_top,release,0.0247,0.0,0.0165,11,0,4163.9
+122-reset-edges-cut-offset,dce_channel,signoff,0.0362,0.0,0.0098,,0,8420.0
+122-reset-edges-cut-offset,dce_top,global route,,,,17,,
+122-reset-edges-cut-offset,dce_top,signoff,0.0200,0.0,0.0133,17,0,4445.7

@@ -9,7 +9,7 @@ recent-output register per stream and four history macros per partition), and
 the output goes straight into GPU memory on a 512-bit AXI4 master, one line per
 clk_pcie cycle. The core clock runs at 1.0 GHz.
 
-![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 120)](runs/dce_top_routed.png)
+![Routed top: cells by unit, clock trunks on M5 and M6 below the four partitions (run 122)](runs/dce_top_routed.png)
 
 The design is specified in doc/: the specification (structure, clocking,
 floorplan and the budgets derived there), the interface (every port, register
@@ -28,50 +28,58 @@ PASS is signed off, so release 1.1 is not signed off at the top.
 Since then, run 119 removed that missed cycle from the design: each channel
 holds a second input line for each stream, dispatch may send it, and every
 held line waits two cycles before its FIFO write (specification 2.1, 2.3,
-2.7 and 2.8, review R33 to R36). The workload now gives 32.000 bytes a core
+2.7 and 2.8, review R33 to R36). The workload gives 32.000 bytes a core
 cycle under all 13 write orders of `make bench-orders` and all 30 seeds of
 `make bench-seeds` (release 1.1: 9 and 8 of them failed), and at the top the
 sign-off command's gatesim, power and ir checks pass. The partition grew by
-1,034 registers (5.1% of its synthesized area), so both levels were laid out
-again, and both outlines exceed the die-area goals that were locked at the
-1.0 freeze. signoff/pending lists the two goals with the figures: at the
-specification's starting utilisation the locked outlines no longer hold the
-RTL that meets the throughput.
+1,034 registers (5.1% of its synthesized area), so both outlines exceed the
+die-area goals that were locked at the 1.0 freeze. signoff/pending lists the
+two goals with the figures: at the specification's starting utilisation the
+locked outlines no longer hold the RTL that meets the throughput.
 
-Run 120 laid out the top again on the same partition. Both clock trunks
-now run 40 and 44 um below the partitions, where M6 has room; in run 119
-they ran through the wires into the partitions' pins, and the router had
-drawn 152 um of the clk_core trunk on M4 at the least width, which made it
-about 50 ps slow and broke four of the project's own targets. All four now
-pass. The bump feed points of the top's drop analysis were also corrected
-(runs 119 and 120 had put the VSS pads east of the middle one strap off
-their array).
+Run 122 repaired three defects in the RTL and laid out both levels again:
 
-The figures below are from run 120 on the layouts of commit 6489f4c (the
-partition's layout is run 119's, rebuilt byte for byte), with the feed
-points of commit ee4424f, unless another run is named. The whole runs
+- Every reset synchroniser now asserts and releases at edges of its own
+  clock (specification 3.4). A core or pcie reset falling just before a
+  clk_fab or clk_pcie edge could load some registers of the register block's
+  transfer state, or of the AXI slave's burst and response state, with the
+  reset and others without it, which stalled the AHB-Lite bus or corrupted
+  the slave's responses. The port rules of a reset now take effect within
+  three cycles of the port's clock (interface, section 2), and the 32 ns
+  minimum reset keeps 17 ns to spare (specification 3.5).
+- A match that the body's end cuts off after its offset gives code 9 when
+  the offset lies beyond the valid history (code 10 before; interface 7.2).
+- Unit benches in tb/unit model each defect and fail on the RTL before the
+  repair: dce_regs_reset_tb and dce_ingress_reset_tb split a register's
+  capture of the reset term, and dce_channel_tb sends the cut-off chunks
+  (runs/122). `make ci` now runs every unit bench.
+
+The figures below are from run 122 on the layouts of commit 8cc6f49 (both
+levels laid out in run 122), unless another run is named. The whole runs
 ended as follows:
 
-- Partition (run 119, layout unchanged since): SIGNOFF OPEN, with every
-  check passed and the die-area goal open (listed). Mutants pass with the
-  partition's port bench, listed as an extra bench (30 of 30); the locked
-  bench alone catches 25 of 30, and only that counts at a release.
-- Top (run 120): SIGNOFF OPEN, with 28 checks passed, the die-area goal
-  open (listed) and levels open with the partition. Setup holds by
-  +24.7 ps at SS and hold by +16.5 ps.
+- Partition: SIGNOFF OPEN, with 27 checks passed and the die-area goal
+  open (listed). Setup holds by +36.2 ps at SS and hold by +9.8 ps. Mutants
+  pass with the partition's port bench, listed as an extra bench (30 of
+  30); the locked bench alone catches 25 of 30, and only that counts at a
+  release.
+- Top: SIGNOFF OPEN, with 28 checks passed, the die-area goal open (listed)
+  and levels open with the partition. Setup holds by +20.0 ps at SS and hold
+  by +13.3 ps.
 - Own scripts: scan shift, four-state simulation, flat timing, clock
   insertion and skew, the trunk report, clock-path slew, power, the
-  gate-level bench in the simulator and the top's drop pass. The top's own
-  cells miss release 1.1's idle target (18.20% against 15%, listed).
+  gate-level bench in the simulator and the top's drop pass all pass. The
+  top's own cells miss release 1.1's idle target (17.33% against 15%,
+  listed).
 
-Run 121 made the release run of main, `make signoff
+Run 121 made the release run of main before run 122, `make signoff
 SIGNOFF_FLAGS=--release`, in a clean clone of commit 5cc5580. Both layouts
-came out byte for byte as above, and every recorded figure matched
+came out byte for byte as in run 120, and every recorded figure matched
 runs/signoff.csv. The partition ended SIGNOFF FAIL on its mutants (25 of 30
 with the locked bench alone, bar 85%) and its die-area goal, and the top
 SIGNOFF FAIL on its die-area goal and levels; every other check passed (27
-and 29), and every own script passed. The target took 2 hours 37 minutes
-(runs/121).
+and 29), and every own script passed (runs/121). No release run has been
+made of run 122's commit.
 
 So main is not signed off and is not a release. Release 1.0 is commit
 4acfd70 (tag v1.0), which passed the release run at both levels (runs/100).
@@ -121,7 +129,22 @@ What changed in run 120:
 - Bump feed points: only full-height M9 straps carry pads, so both rails
   have 108 pads on the specification's array.
 
-The top's own cells miss release 1.1's 15% idle target at 17.89% (17.74% at
+What changed in run 122:
+
+- RTL: the reset synchronisers have no asynchronous clear; the channel's
+  read value of the register handshake has no reset, because a reset now
+  reaches the channels before the register block; END carries a cut-off
+  match's offset, and the copy engine's check stage gives code 9 for it; the
+  RTL assertions start with the first reset.
+- Benches: the two reset benches and the cut-off chunks of the partition's
+  bench; the egress FIFO's unit bench drops its expected lines once both
+  sides are in reset.
+- Flow: the top's ECO stage takes hold cells off the D pins of crossings
+  under a 20 ps setup target where hold allows, and puts a hold cell at the
+  first flop of a scan chain whose hold slack in shift mode at FF is under
+  45 ps.
+
+The top's own cells miss release 1.1's 15% idle target at 17.33% (17.74% at
 release 1.1) after three attempts (runs 111 to 113), and signoff/pending
 lists it. The 522 synchroniser bits with their leaf trees, the trunks to the
 regional gates and the reorder write clocks alone take 14% of the full load
@@ -131,29 +154,29 @@ The targets and the measured results are listed below.
 
 | Target | Measured | Status | Source |
 |---|---|---|---|
-| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window, under the bench's write order, all 13 other orders and all 30 simulator seeds (release 1.1: 31.973 to 31.976 under 9 of 13 orders and 8 of 30 seeds) | met | bench `test=workload`, `make bench-orders`, `make bench-seeds`, runs/119 |
-| Whole sign-off, partition, both modes | SIGNOFF OPEN: 27 passed, die-area goal open (listed); setup +25.2 ps at SS, hold +9.0 ps | open (outline) | runs/119 |
-| Whole sign-off, top, both modes | SIGNOFF OPEN: 28 passed; levels open with the partition; die-area goal open (listed); setup +24.7 ps at SS, hold +16.5 ps | open (outline) | runs/120 |
-| Die area as locked (20,060 um2 partition, 174,240 um2 top) | 20,700 um2 (102.222 x 202.500 um) and 179,395 um2 (482.166 x 372.060 um) | missed, listed | runs/119 |
-| Utilisation 53% partition, 52% top; channels 12 um or less | 54.7%, 52.1% placed (the floorplan check allows two points); 10.10 um | met within two points | runs/119, runs/120 |
-| Top's own cells idle at most 15% of their full load (release 1.1) | 18.20%: 1.944 mW idle of 10.681 mW (1.1: 17.74%; 1.0: 52.05%) | missed, listed | runs/112, runs/113, runs/120 |
-| Engine idle below 1.0's 8.21%, and at most 15% (specification) | 2.84%: 2.359 mW of 82.937 mW (one partition 0.104 of 18.064 mW) | met | runs/120 |
-| Top's own full load at most 2% above 1.0's | 10.681 mW against 12.213 mW (-12.5%) | met | runs/120 |
-| Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.79% / 99.69%, branches 99.32% / 99.35% | met | runs/119, runs/120 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 with its port bench, 25 of 30 with the locked bench alone, which is what binds at a release; 20 of 20; top 28 of 30, 19 of 20 | met; at a release missed at the partition | runs/119, runs/120 |
-| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.33% (run 119); top 1.89% / 1.67% by the command, 1.71% / 1.73% by `make ir-top` | met | runs/119, runs/120 |
-| Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +17.6 ps; hold +9.05 ps at FF in functional mode, +1.88 ps at FF in shift mode | met | runs/120 |
-| Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/120 |
-| Insertion at most 600 ps, clk_core and clk_pcie | 511.2 ps and 490.6 ps at SS | met | runs/120 |
-| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin | 56.4 ps across; 23.7 ps in the top, 53.7 ps in each partition | met | runs/120 |
-| Regional gates within 25 ps of one another | 2.0 ps (clk_core) and 2.3 ps (clk_pcie) at SS; 0.5 and 2.0 ps at FF | met | runs/120 |
-| Partition-internal insertion 300 ps at most, equal in all four placements | 237.3 ps (clk_core), the four within 0.3 ps | met | runs/120 |
-| Trunk split (gates 260 ps, ports 290 ps, partition tree 280 ps) | clk_core gates up to 242.0 ps, ports up to 273.1 ps; clk_pcie 241.8 and 265.4 ps; partition tree 237.3 ps | met | runs/120 |
-| Clock-path slew at most 100 ps, both levels, both modes, SS and FF | partition 72.9 ps; top 77.1 ps at SS | met | runs/120 |
-| SLVT at most 28% of cells | partition 6.0%, top 7.8% | met | runs/120 |
-| Scan: shift through every chain, each leaf gate opened by scan_en | shift passes through all 20 chains of the top's netlist with the partitions | met | runs/120 |
-| Four-state simulation | passes | met | runs/120 |
-| Top routing M1 to M7, every third M7 track reserved, no clock on M7 | 0 router markers; no clock wire on M7 after one round of rerouting (the clk_pcie port net) | met | runs/120 |
+| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window, under the bench's write order, all 13 other orders and all 30 simulator seeds (release 1.1: 31.973 to 31.976 under 9 of 13 orders and 8 of 30 seeds) | met | bench `test=workload`, `make bench-orders`, `make bench-seeds`, runs/122 |
+| Whole sign-off, partition, both modes | SIGNOFF OPEN: 27 passed, die-area goal open (listed); setup +36.2 ps at SS, hold +9.8 ps | open (outline) | runs/122 |
+| Whole sign-off, top, both modes | SIGNOFF OPEN: 28 passed; levels open with the partition; die-area goal open (listed); setup +20.0 ps at SS, hold +13.3 ps | open (outline) | runs/122 |
+| Die area as locked (20,060 um2 partition, 174,240 um2 top) | 20,700 um2 (102.222 x 202.500 um) and 179,375 um2 (482.112 x 372.060 um) | missed, listed | runs/119, runs/122 |
+| Utilisation 53% partition, 52% top; channels 12 um or less | 54.7%, 52.1% placed (the floorplan check allows two points); 10.10 um | met within two points | runs/122 |
+| Top's own cells idle at most 15% of their full load (release 1.1) | 17.33%: 1.942 mW idle of 11.204 mW (1.1: 17.74%; 1.0: 52.05%) | missed, listed | runs/112, runs/113, runs/122 |
+| Engine idle below 1.0's 8.21%, and at most 15% (specification) | 2.84%: 2.379 mW of 83.744 mW (one partition 0.109 of 18.135 mW) | met | runs/122 |
+| Top's own full load at most 2% above 1.0's | 11.204 mW against 12.213 mW (-8.3%) | met | runs/122 |
+| Testbench, coverage 90% of lines and branches | bench 16 of 16 and 18 of 18; lines 99.79% / 99.54%, branches 99.33% / 99.23% | met | runs/122 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 with its port bench, 25 of 30 with the locked bench alone, which is what binds at a release; 20 of 20; top 28 of 30, 19 of 20 | met; at a release missed at the partition | runs/122 |
+| Static IR drop 3% per rail (1% partition, 2% top) | partition 0.35% / 0.32%; top 1.89% / 1.67% by the command, 1.72% / 1.74% by `make ir-top` | met | runs/122 |
+| Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +29.2 ps; hold +10.02 ps at FF in functional mode, +6.26 ps at FF in shift mode | met | runs/122 |
+| Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/122 |
+| Insertion at most 600 ps, clk_core and clk_pcie | 506.5 ps and 503.1 ps at SS | met | runs/122 |
+| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin | 53.3 ps across; 22.6 ps in the top, 50.4 ps in each partition | met | runs/122 |
+| Regional gates within 25 ps of one another | 2.5 ps (clk_core) and 1.7 ps (clk_pcie) at SS; 2.1 and 0.5 ps at FF | met | runs/122 |
+| Partition-internal insertion 300 ps at most, equal in all four placements | 236.5 ps (clk_core), the four within 0.2 ps | met | runs/122 |
+| Trunk split (gates 260 ps, ports 290 ps, partition tree 280 ps) | clk_core gates up to 240.2 ps, ports up to 270.1 ps; clk_pcie 238.7 and 262.1 ps; partition tree 236.5 ps | met | runs/122 |
+| Clock-path slew at most 100 ps, both levels, both modes, SS and FF | partition 72.7 ps; top 82.2 ps at SS | met | runs/122 |
+| SLVT at most 28% of cells | partition 7.2%, top 8.4% | met | runs/122 |
+| Scan: shift through every chain, each leaf gate opened by scan_en | shift passes through all 20 chains of the top's netlist with the partitions | met | runs/122 |
+| Four-state simulation | passes | met | runs/122 |
+| Top routing M1 to M7, every third M7 track reserved, no clock on M7 | 0 router markers; no clock wire on M7 | met | runs/122 |
 
 Closed: items a to e of release 1.1 (standalone constraints, the partition's
 loadless cells, run records with relative commands, the review's wording,
@@ -161,33 +184,34 @@ the clock-path slew limit); the leaf gates with their review, proofs and
 layout; the release run of 1.1 (run 117); the egress's missed cycle, with
 its specification change, review, RTL, benches and both layouts (run 119),
 so that the top's gatesim, power and ir checks pass; the clk_core trunk of
-the new top layout, with the trunk split, clock-path slew, the regional
-gates' spread at FF and flat hold in shift mode (run 120). Open: the locked
-die-area goals, which the outlines of the present RTL exceed; the top's own
-15% idle target; the partition's mutant bar with the locked bench alone. A
-release run cannot pass until these close (run 121).
+the top layout (run 120); the resets at clock edges and code 9 for cut-off
+matches, with their unit benches, both layouts and both whole runs (run
+122). Open: the locked die-area goals, which the outlines of the present RTL
+exceed; the top's own 15% idle target; the partition's mutant bar with the
+locked bench alone. A release run cannot pass until these close (run 121).
 
-Known weaknesses: the top's own idle ratio (above). In the partition's port bench a
-chunk of matches of exactly 8 bytes from history, with no literals, runs at
-7.946 bytes a cycle (specification 2.4); the workload's sequences run at
-8.000. A chunk whose output ends part-way into a line costs its channel
-8 - k cycles when the egress is saturated (review R35). The partition's
-mutant score with the locked bench alone is 25 of 30, and two of the five
-survivors are caught by the port bench only by its rate check. The mutant
-score of the top meets its bar with little margin. The func
-views still bound scan_out's functional path by construction (scan_out[4]
-misses its 1,000 ps bound by 224.1 ps when the top's view is read alone at
-SS, since the arc holds the insertion; run 120). In shift mode the views
-read the scan_out ports up to 62 ps pessimistic against flat timing (run
-120). In shift mode the nine regional gates, all on scan_clk, lie 25.6 ps
-apart at SS in the flow's trunk report; no target applies there, and flat
-hold in shift mode holds (run 120). A
-reset's asynchronous assertion can reach a closed leaf gate's latch at its
-clock edge; the registers behind a closed gate hold data equal to their
-output, so a runt edge reloads what they hold (review R21). The reorder
-macros' power in sign-off is the model's own 3.55 mW plus the
-specification's 1.0 mW. The hand-off views and the integration notes come
-from `make handoff` on run 120's layouts.
+Known weaknesses: the top's own idle ratio (above). In the partition's port
+bench a chunk of matches of exactly 8 bytes from history, with no literals,
+runs at 7.946 bytes a cycle (specification 2.4); the workload's sequences
+run at 8.000. A chunk whose output ends part-way into a line costs its
+channel 8 - k cycles when the egress is saturated (review R35). The
+partition's mutant score with the locked bench alone is 25 of 30, and two of
+the five survivors are caught by the port bench only by its rate check. The
+mutant score of the top meets its bar with little margin. The func views
+still bound scan_out's functional path by construction (scan_out[10] misses
+its 1,000 ps bound by 232.2 ps when the top's view is read alone at SS,
+since the arc holds the insertion; run 122). In shift mode the nine
+regional gates, all on scan_clk, lie 17.0 ps apart at SS in the flow's
+trunk report; no target applies there (run 122). The reset benches split a
+register's capture in hand-picked mixes at one lead time and model no
+metastability; the channel's read value lost its reset from reasoning on
+the crossing, and no bench shows the race that this removes. `make
+bench-sim` judges each run by the bench's verdict line and not by the
+simulator's exit status, so a failed assertion in the simulator does not
+fail it; its runs in run 122 showed none. The reorder macros' power in
+sign-off is the model's own 3.55 mW plus the specification's 1.0 mW. The
+hand-off views and the integration notes come from `make handoff` on run
+122's layouts.
 
 ## Test command
 
