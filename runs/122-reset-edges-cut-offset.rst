@@ -269,3 +269,13 @@ narrower than in run 120 (482.112 x 372.060 um).
   record were read for failed assertions, and none was found.
 - ``make model`` (the Murphi models of the window protocol) was not run,
   since the window protocol did not change.
+- The ECO's second round of hold-cell removal read no endpoint under its
+  20 ps setup target, while the stage's own report after fill and
+  extraction reads +15.1 ps on the views (four crossings between 15.1 and
+  19.0 ps). The cause was not traced; the sign-off command reads the worst
+  setup path at +20.0 ps.
+- The thinnest hold margin at the top is now +13.3 ps in shift mode at FF
+  on s_axi_wdata[155] into u_ingress.rob_data[155], an input that is not a
+  scan input. The ECO's hold cells cover only the scan inputs, whose budgets
+  the sign-off command counts from a reference register up to 46 ps later
+  than the flow's mean arrival.
