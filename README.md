@@ -231,8 +231,10 @@ clean clone of commit b91ac01 (release 1.1's work, with the unit proofs) in
 16 minutes 15 seconds, in a clean clone of commit e23921a (after release
 1.1's release run) in 15 minutes 29 seconds, and in a clean clone of commit
 1b06592 (run 119) in 20 minutes 36 seconds, beside a whole sign-off run of
-the partition, and in a clean clone of commit ff76e35 (run 120) in 17
-minutes 3 seconds, beside the last part of the top's whole run.
+the partition, in a clean clone of commit ff76e35 (run 120) in 17
+minutes 3 seconds, beside the last part of the top's whole run, and in a
+clean clone of commit 71d68a8 (run 122, with the unit benches) in 19
+minutes 19 seconds.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
