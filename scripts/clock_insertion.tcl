@@ -14,8 +14,12 @@ set internal_limit        $::env(STA_INTERNAL_PS)
 set internal_spread_limit $::env(STA_INTERNAL_SPREAD_PS)
 set gate_spread_limit     $::env(STA_GATE_SPREAD_PS)
 
-set clocks  {clk_core clk_pcie}
-set corners {SS FF}
+# The insertion limit and the partitions' trees concern the two fast
+# clocks. Skew is judged on every functional clock, and clk_fab reaches only
+# the top's registers.
+set clocks      {clk_core clk_pcie}
+set skew_clocks {clk_core clk_pcie clk_fab}
+set corners     {SS FF}
 set misses  {}
 set out     {}
 
@@ -79,7 +83,7 @@ lappend out "Skew is the latest minus the earliest of these arrivals."
 lappend out ""
 lappend out [format "%-6s %-9s %7s %10s %7s" Corner Clock Sinks Insertion Skew]
 foreach corner $corners {
-  foreach clock $clocks {
+  foreach clock $skew_clocks {
     if {![info exists late_of($corner,sink,$clock)]} {
       lappend misses "$corner $clock: no sinks"
       continue
@@ -88,11 +92,13 @@ foreach corner $corners {
     set latest [tcl::mathfunc::max {*}$values]
     set skew [spread $values]
     lappend out [format "%-6s %-9s %7d %10.1f %7.1f" $corner $clock [llength $values] $latest $skew]
-    check [expr {$latest <= $insertion_limit}] [format "%s %s insertion %.1f over %s" $corner $clock $latest $insertion_limit]
+    if {$clock in $clocks} {
+      check [expr {$latest <= $insertion_limit}] [format "%s %s insertion %.1f over %s" $corner $clock $latest $insertion_limit]
+    }
     check [expr {$skew <= $skew_limit}] [format "%s %s skew %.1f over %s" $corner $clock $skew $skew_limit]
   }
 }
-lappend out "Limits: insertion $insertion_limit, skew $skew_limit."
+lappend out "Limits: insertion $insertion_limit on clk_core and clk_pcie, skew $skew_limit."
 
 # ------------------------------------------------------------------------------
 # Skew within each level
@@ -101,8 +107,11 @@ lappend out "Limits: insertion $insertion_limit, skew $skew_limit."
 lappend out ""
 lappend out [format "%-6s %-9s %-11s %7s %9s %9s %7s" Corner Clock Level Sinks Earliest Latest Skew]
 foreach corner $corners {
-  foreach clock $clocks {
+  foreach clock $skew_clocks {
     foreach level $levels {
+      if {$clock eq "clk_fab" && $level ne "top"} {
+        continue
+      }
       if {![info exists late_of($corner,sink,$clock,$level)]} {
         lappend misses "$corner $clock: no sinks in $level"
         continue
@@ -120,7 +129,7 @@ lappend out "Limit: skew within a level $level_skew_limit."
 # The sinks that set the skew across the hierarchy and at the top
 lappend out ""
 foreach corner $corners {
-  foreach clock $clocks {
+  foreach clock $skew_clocks {
     foreach group {all top} {
       set key $corner,$clock,$group
       if {[info exists first_sink($key)]} {

@@ -207,7 +207,7 @@ proc rise_arrival {clock pin} {
 set clock_lines {}
 set unread {}
 if {$mode eq "func"} {
-  foreach clock {clk_core clk_pcie} {
+  foreach clock {clk_core clk_pcie clk_fab} {
     foreach pin [all_registers -clock $clock -clock_pins] {
       set cell [get_property $pin instance]
       if {[get_property $cell is_clock_gate]} {
