@@ -58,10 +58,10 @@ release, each domain leaves reset within 4 cycles of its own clock.
 
 While a reset is asserted, or while either end of a crossing is still in reset,
 no port behind it accepts a transfer. Each rule below takes effect within three
-cycles of the port's own clock after the reset pin falls, and ends when the
-port's domain leaves reset. The first cycle after a reset ends is the first in
-which the port's ready may be high again, and a transfer offered in it is
-taken.
+cycles of the port's own clock after the reset pin falls, or four where the
+fall meets an edge's setup window, and ends when the port's domain leaves
+reset. The first cycle after a reset ends is the first in which the port's
+ready may be high again, and a transfer offered in it is taken.
 
 * s_axi_awready and s_axi_wready are low while clk_pcie's logic or the window
   logic is in reset (core_rst_n or pcie_rst_n).
@@ -69,9 +69,11 @@ taken.
 * m_axi_awvalid and m_axi_wvalid are low, and m_axi_bready is low, while
   pcie_rst_n is in effect.
 * An AHB-Lite access to a stream register gets an ERROR response while
-  core_rst_n or pcie_rst_n is in effect, as does an access whose handshake is
-  ended by a reset. During fab_rst_n, ahb_hreadyout is high and no transfer is
-  taken.
+  core_rst_n or pcie_rst_n is in effect, as does an access whose handshake
+  either of them ends. This rule ends within 4 cycles of clk_fab after the pin
+  rises. During fab_rst_n, ahb_hreadyout is high and no transfer is taken. An
+  access in flight when fab_rst_n falls ends with either response and
+  undefined read data, and a write in flight may or may not take effect.
 
 After core_rst_n alone, egress still writes the lines that it had already
 taken from the channels (two at most), and the responses of writes in flight
@@ -242,14 +244,16 @@ Dispatch releases each stream's lines in order once they have landed. A line
 is freed when ingress has cleared its slot after release, and the freed line F
 of a stream is the number of lines freed since the window last restarted,
 modulo 1,024. After any reset that restarts the windows, F is 0 for every
-stream and the window is lines 0 to 31.
+stream and the window is lines 0 to 31. No message is offered for this value.
 
 Each time F of a stream changes, a credit message with the new F is offered,
 at the earliest 3 cycles of clk_core after the change.
 If messages for a stream are not taken, they are merged, and the message
 offered carries the latest F. Streams with a changed F are offered in
-round-robin order. A sender may write any line below F + 32 as soon as it
-holds the message, because the slot is already free.
+round-robin order. The next stream is chosen one message ahead, so the
+message after one held by credit_ready low was chosen before the hold. A
+sender may write any line below F + 32 as soon as it holds the message,
+because the slot is already free.
 
 6. Chunk format
 ===============
@@ -312,8 +316,12 @@ that egress serves first is left to the design.
 
 A header error is a wrong magic value, C or D out of range, or a destination
 that is not a multiple of 64. The stream stops with STREAM_STATUS.STOPPED set
-and the error code in STREAM_STATUS.ERROR, and makes no egress write. Its lines
-stay in the reorder buffer until software restarts it (section 8.3).
+and the error code in STREAM_STATUS.ERROR, and makes no egress write. The
+stop, its code and its counts show when the parser reaches the header, which
+can be before the chunk ahead of it has been written. The stream's lines wait
+unparsed until software restarts it (section 8.3). The stopped line and the
+next one may already have left the reorder buffer for the channel, which holds
+them, so F can stand up to two lines past the stopped line.
 
 7.2 Format errors
 -----------------
@@ -349,7 +357,9 @@ The CRC on a marked write covers the N bytes written (0 when N is 0), and
 STREAM_CRC takes the same value. The channel then discards the rest of the body up to
 C bytes, resets the stream's history and parses the next chunk from the line
 after the chunk's last line. Each format error increments STREAM_COUNT.ERRORS
-and sets STREAM_STATUS.ERROR.
+and sets STREAM_STATUS.ERROR. STREAM_CRC, STREAM_STATUS.ERROR and the counts
+change when the chunk ends at its error, which can be before the rest of the
+body has arrived.
 
 Only the first error of a chunk counts. The chunk writes every output byte
 that its body defines before the point of the error, and no byte after it:
@@ -372,6 +382,7 @@ The following cases are settled as listed.
 * A bad offset (code 8 or 9) is found before the match's extension bytes are
   read, so these bytes cannot give code 10.
 * A byte that lies both beyond C and beyond D gives code 10.
+* A body that ends right after a match, with output short of D, gives code 11.
 * A stream's history is kept across a header error and its restart, unless the
   chunk at the resume line sets flag bit 0.
 * RESUME_LINE is taken modulo 1,024 from the stopped line, so a value behind it
@@ -411,13 +422,20 @@ Offset     Name            Type Fields
 
 Field rules:
 
-* STATUS.BRESP_ERR stays set until a pcie_rst_n or core_rst_n.
-* STREAM_STATUS.LINE is the line at which the stream's parser stands.
-  STREAM_STATUS.ERROR holds the code of the stream's last error (0 after reset).
+* Bits that the map does not name read 0, and writes to them are ignored.
+* STATUS.BRESP_ERR stays set until a pcie_rst_n or core_rst_n. After the reset
+  it reflects only the responses taken once the reset has ended in clk_pcie's
+  logic.
+* STREAM_STATUS.LINE is the number of lines that the stream's parser has taken
+  since its window restarted, modulo 1,024. It is the next header line between
+  chunks, the stopped line while the stream is stopped, and the line after the
+  one being parsed within a chunk.
+* STREAM_STATUS.ERROR holds the code of the stream's last error.
 * STREAM_COUNT.CHUNKS counts finished chunks, errored ones included, and
   STREAM_COUNT.ERRORS counts chunks ended by a header or format error. Both wrap.
-* STREAM_CTRL.RESUME_LINE reads back the last value written. It is reset by
-  fab_rst_n only.
+* After core_rst_n or pcie_rst_n every stream register reads 0, except
+  STREAM_CTRL.RESUME_LINE. That field reads back the last value written and is
+  reset by fab_rst_n only.
 
 8.3 Restart
 -----------
@@ -450,7 +468,9 @@ reset
 restart and a chunk end in the same cycle       restart ignored unless stopped
 chunk ends on two channels in one cycle         egress order between channels
                                                 is free
-two streams of one channel ready at once        chunks alternate, each whole
+two streams of one channel with chunks waiting  each chunk whole, in either
+                                                order, and neither stream waits
+                                                for the other to run dry
 credit for two streams changes in one cycle     both offered, round-robin
 m_axi response with an error                    BRESP_ERR set, nothing retried
 =============================================== ==================================

@@ -645,8 +645,10 @@ Access                                      Response
 =========================================== =====================================
 ID, STATUS, STREAM_CTRL read, unmapped      OKAY with no wait state
 address, write to a read-only register
-wrong size, or a stream register during a   ERROR, two cycles
-core or pcie reset
+wrong size, or any access to a stream       ERROR, two cycles
+register during a core or pcie reset
+(STREAM_CTRL reads and writes to read-only
+stream registers included)
 STREAM_STATUS, STREAM_CRC or STREAM_COUNT   request toggle at A + 1, done at the
 read                                        edge that sees the acknowledge
                                             return (4 to 7 wait states)
