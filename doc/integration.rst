@@ -118,6 +118,9 @@ internal insertion, four placements 0.2          0.5          5
 skew across the hierarchy           53.3         30.5         100
 =================================== ============ ============ ========
 
+clk_fab reaches only the top's 178 registers, whose skew is 19.1 ps at SS
+and 16.7 ps at FF against the top's 80 ps (run 122).
+
 3. Port budgets
 ===============
 
@@ -497,8 +500,17 @@ and 1.1)                           write under 9 of 13 write orders 118,
 outlines                           20,700 um2 and 179,375 um2       122
                                    against the locked 20,060 and
                                    174,240 um2
-copy rate of exact 8-byte matches  7.946 bytes a cycle for a chunk  119
-from history                       of such matches with no literals
+throughput on data other than the one channel, input and egress     122
+workload case                      always ready, new data from 200
+                                   seeds of each shape: 7.987 to
+                                   7.996 bytes a cycle for 0 or 1
+                                   literal and 8- to 18-byte
+                                   matches at offsets 57 to 120,
+                                   7.932 to 7.971 for exact 8-byte
+                                   matches at offsets 80 to 512
+                                   (specification 2.4). The
+                                   engine's rate at its ports on
+                                   such data is not measured.
 func views, scan_out arcs          read alone at SS, scan_out[10]   122
                                    misses its 1,000 ps bound by
                                    232.2 ps, since the arc holds

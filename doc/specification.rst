@@ -337,12 +337,26 @@ following holds:
 The parser's limit of one sequence a cycle sets the same condition from the
 other side, so the specification's throughput of 8 bytes a cycle needs
 sequences that yield at least 8 output bytes each. Shorter sequences are
-decoded correctly at a lower rate. The conditions above are not met by every
-such stream: in the partition's port bench, a chunk of matches of exactly 8
-bytes at offsets of 80 to 512 with no literals ran at 7.946 bytes a cycle
-(run 119), while matches of 8 to 18 bytes with at most one literal ran at
-8.000, as the workload does. Which of the conditions the first stream
-breaks was not traced.
+decoded correctly at a lower rate. Sequences of at least 8 bytes do not
+always meet the conditions above either, so the copy engine falls short of
+8 bytes a cycle on some data of that kind. The rates of one channel with its
+input and egress always ready, on new random data from 200 seeds of each
+shape (``make bench-rate``, run 122), are listed below.
+
+=============================================== ========== ========= =========
+Bodies                                          Least      Mean      Greatest
+=============================================== ========== ========= =========
+0 or 1 literal, matches of 8 to 18 bytes,       7.987      7.992     7.996
+offsets 57 to 120
+the same, offsets 2 to 4,096                    7.995      7.998     8.000
+the same, offsets 1 to 40                       8.000      8.000     8.000
+exact 8-byte matches, no literals, offsets 80   7.932      7.952     7.971
+to 512
+=============================================== ========== ========= =========
+
+The rates are in bytes a core cycle. The project's workload case runs at
+8.000 in every channel. Which of the conditions the slower streams break
+was not traced.
 
 2.5 History
 -----------

@@ -44,7 +44,8 @@ check stage, which alone applies code 9.
 - The reset synchroniser has no asynchronous clear, so every synchronised
   reset of every domain is asserted and released at edges of its own
   clock. A reset now reaches its port rules within three cycles of the
-  port's clock (interface, section 2; two before), and the minimum reset
+  port's clock, or four where the pin falls in an edge's setup window
+  (interface, section 2; two before), and the minimum reset
   length of 32 ns keeps 17 ns to spare (specification, section 3.5).
 - A core or pcie reset now reaches the channels a few clk_core cycles
   before the register block sees it on clk_fab. A channel clearing its read
@@ -279,3 +280,39 @@ narrower than in run 120 (482.112 x 372.060 um).
   scan input. The ECO's hold cells cover only the scan inputs, whose budgets
   the sign-off command counts from a reference register up to 46 ps later
   than the flow's mean arrival.
+
+11. Channel rate on new data
+============================
+
+The throughput row of the README rested on the workload case alone. A unit
+bench (tb/unit/dce_channel_rate_tb.sv) now feeds one channel, with its input
+and egress always ready, chunks built from each seed and checked line by
+line against the bench's own decode. ``make bench-rate`` ran 200 seeds of
+each set on this run's RTL:
+
+.. code-block:: text
+
+   mixed 57-120        200 seeds  least 7.987 (seed 52)  mean 7.9922  greatest 7.996
+   mixed 2-4096        200 seeds  least 7.995 (seed 55)  mean 7.9978  greatest 8.000
+   mixed 1-40          200 seeds  least 8.000 (seed 1)  mean 8.0000  greatest 8.000
+   exact8 80-512       200 seeds  least 7.932 (seed 135)  mean 7.9515  greatest 7.971
+
+'mixed' bodies hold sequences of 0 or 1 literal and 8- to 18-byte matches,
+and 'exact8' bodies exact 8-byte matches from history. The 7.946 of run 119
+was one offset sequence of the second kind; the range above replaces it.
+Seeds 1 to 20 of each set gave the same figures on the RTL of commit
+3a5a6ca, so the repairs of this run do not move them. The throughput is listed as a miss for such
+data. The engine's rate at its ports on such data was not measured, since
+the top's bench and case generator are locked to the workload case, and
+which condition of specification 2.4 the slower streams break was not
+traced.
+
+12. Skew of clk_fab
+===================
+
+The flat timing sessions collected the clock pins of clk_core and clk_pcie
+only. They now collect clk_fab's too, and the clock report holds its skew to
+the limits. On the final layouts clk_fab has 178 sinks, all in the top, with
+19.1 ps of skew at SS and 16.7 ps at FF (limits 100 ps across and 80 ps in
+the top). The check failed on a copy of the arrivals without clk_fab and on
+a within-level limit of 18 ps.

@@ -45,8 +45,9 @@ Run 122 repaired three defects in the RTL and laid out both levels again:
   transfer state, or of the AXI slave's burst and response state, with the
   reset and others without it, which stalled the AHB-Lite bus or corrupted
   the slave's responses. The port rules of a reset now take effect within
-  three cycles of the port's clock (interface, section 2), and the 32 ns
-  minimum reset keeps 17 ns to spare (specification 3.5).
+  three cycles of the port's clock, or four where the pin falls in an
+  edge's setup window (interface, section 2), and the 32 ns minimum reset
+  keeps 17 ns to spare (specification 3.5).
 - A match that the body's end cuts off after its offset gives code 9 when
   the offset lies beyond the valid history (code 10 before; interface 7.2).
 - Unit benches in tb/unit model each defect and fail on the RTL before the
@@ -138,7 +139,10 @@ What changed in run 122:
   RTL assertions start with the first reset.
 - Benches: the two reset benches and the cut-off chunks of the partition's
   bench; the egress FIFO's unit bench drops its expected lines once both
-  sides are in reset.
+  sides are in reset; a channel rate bench on new random data (`make
+  bench-rate`).
+- Own scripts: flat timing and the clock report measure clk_fab's sinks and
+  hold its skew to the limits.
 - Flow: the top's ECO stage takes hold cells off the D pins of crossings
   under a 20 ps setup target where hold allows, and puts a hold cell at the
   first flop of a scan chain whose hold slack in shift mode at FF is under
@@ -154,7 +158,7 @@ The targets and the measured results are listed below.
 
 | Target | Measured | Status | Source |
 |---|---|---|---|
-| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window, under the bench's write order, all 13 other orders and all 30 simulator seeds (release 1.1: 31.973 to 31.976 under 9 of 13 orders and 8 of 30 seeds) | met | bench `test=workload`, `make bench-orders`, `make bench-seeds`, runs/122 |
+| Throughput 32.0 bytes a core cycle (four channels) | 32.000 in the workload's window, under the bench's write order, all 13 other orders and all 30 simulator seeds. On new random data one channel falls short of 8: 7.987 to 7.996 for sequences of 0 or 1 literal and 8- to 18-byte matches at offsets 57 to 120, 7.932 to 7.971 for exact 8-byte matches (200 seeds each, input and egress always ready); the engine's rate at its ports on such data is not measured | met for the workload case; missed on such data, listed | bench `test=workload`, `make bench-orders`, `make bench-seeds`, `make bench-rate`, runs/122 |
 | Whole sign-off, partition, both modes | SIGNOFF OPEN: 27 passed, die-area goal open (listed); setup +36.2 ps at SS, hold +9.8 ps | open (outline) | runs/122 |
 | Whole sign-off, top, both modes | SIGNOFF OPEN: 28 passed; levels open with the partition; die-area goal open (listed); setup +20.0 ps at SS, hold +13.3 ps | open (outline) | runs/122 |
 | Die area as locked (20,060 um2 partition, 174,240 um2 top) | 20,700 um2 (102.222 x 202.500 um) and 179,375 um2 (482.112 x 372.060 um) | missed, listed | runs/119, runs/122 |
@@ -168,7 +172,7 @@ The targets and the measured results are listed below.
 | Setup at SS with OCV, hold at SS and FF (flat, both modes) | setup +29.2 ps; hold +10.02 ps at FF in functional mode, +6.26 ps at FF in shift mode | met | runs/122 |
 | Every gate enable closes setup at SS, no multicycle exception | within the setup slack above; no multicycle path in the constraints | met | runs/122 |
 | Insertion at most 600 ps, clk_core and clk_pcie | 506.5 ps and 503.1 ps at SS | met | runs/122 |
-| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin | 53.3 ps across; 22.6 ps in the top, 50.4 ps in each partition | met | runs/122 |
+| Skew 100 ps across the hierarchy, 80 ps within a level, every flop and macro pin of each functional clock | clk_core 53.3 ps across, 22.6 ps in the top, 50.4 ps in each partition; clk_pcie 30.5 ps across and in the top; clk_fab 19.1 ps (top only) | met | runs/122 |
 | Regional gates within 25 ps of one another | 2.5 ps (clk_core) and 1.7 ps (clk_pcie) at SS; 2.1 and 0.5 ps at FF | met | runs/122 |
 | Partition-internal insertion 300 ps at most, equal in all four placements | 236.5 ps (clk_core), the four within 0.2 ps | met | runs/122 |
 | Trunk split (gates 260 ps, ports 290 ps, partition tree 280 ps) | clk_core gates up to 240.2 ps, ports up to 270.1 ps; clk_pcie 238.7 and 262.1 ps; partition tree 236.5 ps | met | runs/122 |
@@ -186,14 +190,19 @@ its specification change, review, RTL, benches and both layouts (run 119),
 so that the top's gatesim, power and ir checks pass; the clk_core trunk of
 the top layout (run 120); the resets at clock edges and code 9 for cut-off
 matches, with their unit benches, both layouts and both whole runs (run
-122). Open: the locked die-area goals, which the outlines of the present RTL
-exceed; the top's own 15% idle target; the partition's mutant bar with the
-locked bench alone. A release run cannot pass until these close (run 121).
+122); the skew of clk_fab, now measured (run 122). Open: the locked
+die-area goals, which the outlines of the present RTL exceed; the top's own
+15% idle target; the partition's mutant bar with the locked bench alone;
+the throughput on data other than the workload case. A release run cannot
+pass until the first three close (run 121).
 
-Known weaknesses: the top's own idle ratio (above). In the partition's port
-bench a chunk of matches of exactly 8 bytes from history, with no literals,
-runs at 7.946 bytes a cycle (specification 2.4); the workload's sequences
-run at 8.000. A chunk whose output ends part-way into a line costs its
+Known weaknesses: the top's own idle ratio (above). The throughput of 32
+bytes a core cycle holds for the workload case and not for all data whose
+sequences yield at least 8 bytes: on new random data one channel builds
+7.987 to 7.996 bytes a cycle for 0 or 1 literal and 8- to 18-byte matches
+at offsets 57 to 120, and 7.932 to 7.971 for exact 8-byte matches from
+history (specification 2.4, `make bench-rate`); the engine's rate at its
+ports on such data is not measured by the project's benches. A chunk whose output ends part-way into a line costs its
 channel 8 - k cycles when the egress is saturated (review R35). The
 partition's mutant score with the locked bench alone is 25 of 30, and two of
 the five survivors are caught by the port bench only by its rate check. The
