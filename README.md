@@ -243,7 +243,8 @@ clean clone of commit b91ac01 (release 1.1's work, with the unit proofs) in
 the partition, in a clean clone of commit ff76e35 (run 120) in 17
 minutes 3 seconds, beside the last part of the top's whole run, and in a
 clean clone of commit 71d68a8 (run 122, with the unit benches) in 19
-minutes 19 seconds.
+minutes 19 seconds, and in a clean clone of commit 4432758 (with the
+channel rate bench) in 19 minutes 59 seconds.
 
 Other targets: `make signoff` builds both levels to GDS and views, runs the
 sign-off command at the partition and then at the top, and runs the project's
